@@ -233,7 +233,7 @@ package ppg_model_pkg;
     int cycles_done;
     int grant_cycle[];
     int groups_granted;
-    int grant_conflicts;
+    int double_grants;                 // cycles in which the rule would grant two groups
 
     int sj_phase;
     int rj_state[4];
@@ -318,7 +318,7 @@ package ppg_model_pkg;
       clamp_flag = 0;
       cycles_done = 0;
       groups_granted = 0;
-      grant_conflicts = 0;
+      double_grants = 0;
       known = '0;
       credit = 0;
       for (int source = 0; source < 4; source++) begin
@@ -582,7 +582,7 @@ package ppg_model_pkg;
         end
         groups_granted++;
         if (phase + ((7 * effective_step) >>> 3) >= threshold + (longint'(1) <<< 26)) begin
-          grant_conflicts++;
+          double_grants++;
         end
       end
 
@@ -671,7 +671,7 @@ package ppg_model_pkg;
       return slip_total;
     endfunction
 
-    function int cycle();
+    function int cycle();                // k of the last next_cycle, -1 before it
       return cycles_done - 1;
     endfunction
 
@@ -725,6 +725,10 @@ package ppg_model_pkg;
 
     function int groups();
       return groups_granted;
+    endfunction
+
+    function int double_grant_count();
+      return double_grants;
     endfunction
 
   endclass
