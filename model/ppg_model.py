@@ -325,8 +325,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write random lane cases with their expected DAC samples.")
     parser.add_argument("--vectors", required=True, help="output file")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--cases", type=int, default=12)
-    parser.add_argument("--cycles", type=int, default=1500)
+    parser.add_argument("--cases", type=int, default=16)
+    parser.add_argument("--cycles", type=int, default=2000)
     arguments = parser.parse_args()
     write_vectors(arguments.vectors, arguments.seed, arguments.cases, arguments.cycles)
 
