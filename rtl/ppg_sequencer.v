@@ -28,7 +28,7 @@ module ppg_sequencer (
 );
 
     reg        running;
-    reg        command_cycle;          // start or stop command on the port
+    reg [2:0]  command_age;            // start or stop command on the port, and the two cycles after
     reg        credit_seen;
 
     reg [12:0] position;               // first pattern position of the next group
@@ -65,13 +65,13 @@ module ppg_sequencer (
     assign playing = running;
 
     // CREDIT INPUT
-    // A credit on the port in the cycle of a start command, or earlier, belongs to
-    // the old stream, so it is dropped.
+    // The tile takes a command two cycles after it is on the port, so a credit up
+    // to then belongs to the old stream and is dropped.
     always @(posedge clk) begin
         if (!rst_n || start || stop) begin
             credit_seen <= 1'b0;
         end else begin
-            credit_seen <= sym_credit & running & ~command_cycle;
+            credit_seen <= sym_credit & running & ~|command_age;
         end
     end
 
@@ -79,9 +79,9 @@ module ppg_sequencer (
     always @(posedge clk) begin
         if (!rst_n) begin
             running <= 1'b0;
-            command_cycle <= 1'b0;
+            command_age <= 3'd0;
         end else begin
-            command_cycle <= start | stop;
+            command_age <= {command_age[1:0], start | stop};
             if (stop) begin
                 running <= 1'b0;
             end else if (start) begin

@@ -275,7 +275,7 @@ module ppg_sequencer_tb;
         monitor();
         if (start) begin
             live = 1'b1;
-            live_from = cycle + 2;
+            live_from = cycle + 4;
             groups_credited = 0;
             groups_issued = 0;
             groups_received = 0;
@@ -381,8 +381,8 @@ module ppg_sequencer_tb;
         end
     endtask
 
-    // A start in mid-stream drops the groups in flight and the credits up to the
-    // cycle of the start command.
+    // A start in mid-stream drops the groups in flight and the credits up to two
+    // cycles after the start command, which the tile gives for the old stream.
     task automatic restart_in_flight();
         for (int i = 0; i < 3; i++) begin
             next_credit = 1'b1;
@@ -391,8 +391,10 @@ module ppg_sequencer_tb;
         next_credit = 1'b1;
         next_start = 1'b1;
         tick();
-        next_credit = 1'b1;
-        tick();
+        for (int i = 0; i < 3; i++) begin
+            next_credit = 1'b1;
+            tick();
+        end
         for (int i = 0; i < 40; i++) begin
             next_credit = 1'b1;
             groups_credited = groups_credited + 1;
