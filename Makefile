@@ -1,0 +1,191 @@
+# Hornell-PPG build. Every result goes to build/ from committed files.
+#
+#   make                 every level through placement, with reports and pictures
+#   make tile-synth      synthesis of the lane tile (build/ppg_tile/synth.v)
+#   make tile-orders     tile cell counts at ORDER 2 to 5 (build/ppg_tile/orders.txt)
+#   make tile-floorplan  L, notch, scan flops, taps, grid and pins (floorplan.odb/.def)
+#   make tile-stitch     first placement and scan chains (stitch.odb/.def, chains.txt)
+#   make tile-place      timed placement, its timing in every mode and its picture
+#   make tile-abstract   the tile's LEF for the top, from its placement
+#   make top-synth, top-floorplan, top-stitch, top-place    the same for the top
+#   make ci-flow         the tile through placement, held to its constraints in every mode
+#   make clean           removes build/ppg_tile and build/ppg_top
+#
+# A stage reruns when the content of one of its inputs or its command changes,
+# not when a date does: each stage has a sum file of its inputs, which is
+# rewritten only when the sum changes.
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all FORCE clean ci-flow tile-synth tile-orders tile-floorplan tile-stitch tile-place \
+        tile-abstract top-synth top-floorplan top-stitch top-place
+
+TILE := build/ppg_tile
+TOP := build/ppg_top
+MODES := func capture shift
+ORDERS := 2 3 4 5
+
+RTL := $(sort $(wildcard rtl/*.v))
+FLOW_COMMON := flow/kit.tcl flow/procs.tcl tools/tools.mk
+SCAN_SCRIPTS := scripts/scan_swap.tcl scripts/scan_stitch.tcl
+
+# $(call stamp,WORDS): sum of the prerequisites' contents and the words
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# $(call layout,LEVEL_DIR,DESIGN,SCRIPT,LOG): one layout step
+define layout
+	@echo "layout: $(3)"
+	DESIGN=$(2) OUT=$(1) $(PNR_RUN) $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
+endef
+
+all: tile-place top-place
+
+FORCE:
+
+# LANE TILE
+
+tile-synth: $(TILE)/synth.v
+tile-floorplan: $(TILE)/floorplan.odb
+tile-stitch: $(TILE)/stitch.odb
+tile-place: $(TILE)/place.odb $(foreach mode,$(MODES),$(TILE)/place_$(mode).summary.txt) $(TILE)/place.png
+tile-abstract: $(TILE)/ppg_tile.lef
+
+$(TILE)/synth.sum: $(RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
+	$(call stamp,$(SYNTH_RUN) ppg_tile $(THREADS))
+
+$(TILE)/synth.v: $(TILE)/synth.sum
+	@echo "synthesis: ppg_tile"
+	@rm -f $@
+	$(SYNTH_RUN) ppg_tile $(TILE) $(THREADS) > $(TILE)/synth.log 2>&1 || { tail -30 $(TILE)/synth.log; exit 1; }
+
+tile-orders: $(TILE)/orders.txt
+
+$(TILE)/order%/synth.sum: $(RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
+	$(call stamp,$(SYNTH_RUN) ppg_tile $(THREADS) $*)
+
+$(TILE)/order%/synth.v: $(TILE)/order%/synth.sum
+	@echo "synthesis: ppg_tile at ORDER $*"
+	@rm -f $@
+	$(SYNTH_RUN) ppg_tile $(@D) $(THREADS) $* > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+$(TILE)/orders.txt: $(foreach order,$(ORDERS),$(TILE)/order$(order)/synth.v)
+	@for order in $(ORDERS); do \
+	    awk -v order=$$order '/_ASAP7_75t_/ { count += $$1; if ($$3 ~ /_SL$$/) slvt += $$1 } \
+	        / cells$$/ && !area { area = $$2 } \
+	        END { printf "ORDER %s  cells %6d  area %8.1f um2  SLVT %4.1f%%\n", order, count, area, 100 * slvt / count }' \
+	        $(TILE)/order$$order/synth_cells.txt; \
+	done | tee $@
+
+$(TILE)/floorplan.sum: $(TILE)/synth.v flow/tile/floorplan.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
+	$(call stamp,$(PNR_RUN) flow/tile/floorplan.tcl)
+
+$(TILE)/floorplan.odb: $(TILE)/floorplan.sum
+	$(call layout,$(TILE),ppg_tile,flow/tile/floorplan.tcl,$(TILE)/floorplan.log)
+
+$(TILE)/stitch.sum: $(TILE)/floorplan.odb flow/tile/stitch.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
+	$(call stamp,$(PNR_RUN) flow/tile/stitch.tcl)
+
+$(TILE)/stitch.odb: $(TILE)/stitch.sum
+	$(call layout,$(TILE),ppg_tile,flow/tile/stitch.tcl,$(TILE)/stitch.log)
+
+$(TILE)/place.sum: $(TILE)/stitch.odb flow/tile/place.tcl $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
+	$(call stamp,$(PNR_RUN) flow/tile/place.tcl)
+
+$(TILE)/place.odb: $(TILE)/place.sum
+	$(call layout,$(TILE),ppg_tile,flow/tile/place.tcl,$(TILE)/place.log)
+
+$(TILE)/ppg_tile.sum: $(TILE)/place.odb flow/tile/abstract.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(PNR_RUN) flow/tile/abstract.tcl)
+
+$(TILE)/ppg_tile.lef: $(TILE)/ppg_tile.sum
+	$(call layout,$(TILE),ppg_tile,flow/tile/abstract.tcl,$(TILE)/abstract.log)
+
+# TOP
+
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-stitch: $(TOP)/stitch.odb
+top-place: $(TOP)/place.odb $(foreach mode,$(MODES),$(TOP)/place_$(mode).summary.txt) $(TOP)/place.png
+
+$(TOP)/synth.sum: $(RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
+	$(call stamp,$(SYNTH_RUN) ppg_top $(THREADS))
+
+$(TOP)/synth.v: $(TOP)/synth.sum
+	@echo "synthesis: ppg_top"
+	@rm -f $@
+	$(SYNTH_RUN) ppg_top $(TOP) $(THREADS) > $(TOP)/synth.log 2>&1 || { tail -30 $(TOP)/synth.log; exit 1; }
+
+$(TOP)/floorplan.sum: $(TOP)/synth.v $(TILE)/ppg_tile.lef flow/top/floorplan.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
+	$(call stamp,$(PNR_RUN) flow/top/floorplan.tcl)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.sum
+	$(call layout,$(TOP),ppg_top,flow/top/floorplan.tcl,$(TOP)/floorplan.log)
+
+$(TOP)/stitch.sum: $(TOP)/floorplan.odb $(TILE)/ppg_tile.lef flow/top/stitch.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
+	$(call stamp,$(PNR_RUN) flow/top/stitch.tcl)
+
+$(TOP)/stitch.odb: $(TOP)/stitch.sum
+	$(call layout,$(TOP),ppg_top,flow/top/stitch.tcl,$(TOP)/stitch.log)
+
+$(TOP)/place.sum: $(TOP)/stitch.odb $(TILE)/ppg_tile.lef flow/top/place.tcl $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
+	$(call stamp,$(PNR_RUN) flow/top/place.tcl)
+
+$(TOP)/place.odb: $(TOP)/place.sum
+	$(call layout,$(TOP),ppg_top,flow/top/place.tcl,$(TOP)/place.log)
+
+# REPORTS AND PICTURES, BOTH LEVELS
+
+# $(call reports,LEVEL_DIR,DESIGN): timing of the placement in every mode, and its picture
+define reports
+$(1)/timing.sum: $(1)/place.odb flow/report.tcl $(FLOW_COMMON) constraints/$(2).sdc FORCE
+	$$(call stamp,$$(PNR_RUN) flow/report.tcl $(MODES))
+
+$(foreach mode,$(MODES),$(1)/place_$(mode).summary.txt) &: $(1)/timing.sum
+	@for mode in $(MODES); do \
+	    echo "timing: $(2) placed, $$$$mode mode"; \
+	    STAGE=place MODE=$$$$mode DESIGN=$(2) OUT=$(1) $$(PNR_RUN) flow/report.tcl \
+	        > $(1)/report_$$$$mode.log 2>&1 || { tail -30 $(1)/report_$$$$mode.log; exit 1; }; \
+	    grep '^timing' $(1)/report_$$$$mode.log; \
+	done
+
+$(1)/image.sum: $(1)/place.odb flow/image.tcl flow/kit.tcl FORCE
+	$$(call stamp,$$(VIEW_RUN) flow/image.tcl)
+
+$(1)/place.png: $(1)/image.sum
+	@echo "picture: $$@"
+	DESIGN=$(2) OUT=$(1) STAGE=place $$(VIEW_RUN) flow/image.tcl > $(1)/image.log 2>&1 || { tail -20 $(1)/image.log; exit 1; }
+endef
+
+$(eval $(call reports,$(TILE),ppg_tile))
+$(eval $(call reports,$(TOP),ppg_top))
+
+# CI FLOW
+# The tile through global placement, failing on an unconstrained endpoint
+# (check_setup), a constraint that matches nothing, an illegal macro or an
+# unconnected supply, in every mode.
+ci-flow: $(TILE)/place.odb
+	@status=0; \
+	for log in $(TILE)/floorplan.log $(TILE)/stitch.log $(TILE)/place.log; do \
+	    if grep -E 'STA-0366|STA-0349|STA-0363|STA-0471|STA-3294|not found\.|does nothing' $$log; then \
+	        echo "CHECK FAIL: a constraint matches nothing ($$log)"; status=1; \
+	    fi; \
+	done; \
+	for mode in $(MODES); do \
+	    STAGE=place MODE=$$mode DESIGN=ppg_tile OUT=$(TILE) $(PNR_RUN) flow/check.tcl \
+	        > $(TILE)/check_$$mode.log 2>&1 || status=1; \
+	    grep -E 'CHECK (PASS|FAIL)' $(TILE)/check_$$mode.log || { tail -20 $(TILE)/check_$$mode.log; status=1; }; \
+	    if grep -E 'STA-0366|STA-0349|STA-0363|STA-0471|STA-3294|not found\.|does nothing' $(TILE)/check_$$mode.log; then \
+	        echo "CHECK FAIL: a constraint matches nothing in $$mode mode"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+clean:
+	rm -rf $(TILE) $(TOP)

@@ -1,0 +1,214 @@
+# Stitches the scan chains of a placed level by location.
+#
+# Chain k runs on shift phase k/2. The registers of phase p are those that
+# scan_clkp reaches through the group clock muxes and clock gates; they are
+# split by x at their median into chains 2p (west half) and 2p+1 (east half).
+# Each chain starts at scan_in[k], visits its registers nearest first, and
+# ends at the D pin of the lockup latch that drives scan_out[k]. The two
+# stages of a synchronizer stay together, first stage first, so that no chain
+# ends on a first stage and a first stage feeds only its second.
+#
+# The scan flops have only QN, so every register inverts the shift data. The
+# chain file lists each chain with its phase, length and register order.
+
+# Cells that scan_clkp reaches, as {registers latches}
+proc scan_phase_sinks {phase} {
+    set block [ord::get_db_block]
+    set start [[$block findBTerm scan_clk$phase] getNet]
+    set registers {}
+    set latches {}
+    set seen [dict create [$start getName] 1]
+    set nets [list $start]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDF* $master]} {
+                if {$pin eq "CLK"} {
+                    lappend registers $inst
+                }
+                continue
+            }
+            if {[string match DLL* $master] || [string match DHL* $master]} {
+                if {$pin eq "CLK"} {
+                    lappend latches $inst
+                }
+                continue
+            }
+            if {[string match ICG* $master] && $pin ne "CLK"} {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    set next [$out getNet]
+                    if {![dict exists $seen [$next getName]]} {
+                        dict set seen [$next getName] 1
+                        lappend nets $next
+                    }
+                }
+            }
+        }
+    }
+    return [list $registers $latches]
+}
+
+proc scan_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc scan_pin_centre {name} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Registers as units: a synchronizer's two stages form one unit
+proc scan_units {registers} {
+    set by_name {}
+    foreach inst $registers {
+        dict set by_name [$inst getName] $inst
+    }
+    set units {}
+    foreach inst $registers {
+        set name [$inst getName]
+        if {[regexp {^(.*/)stage2(\$.*)?$} $name]} {
+            continue
+        }
+        set unit [list $inst]
+        if {[regexp {^(.*/)stage1(.*)$} $name -> prefix suffix]} {
+            set found ""
+            dict for {other inst2} $by_name {
+                if {[string match "${prefix}stage2*" $other]} {
+                    set found $inst2
+                    break
+                }
+            }
+            if {$found eq ""} {
+                error "scan_stitch: no second stage for $name on the same phase"
+            }
+            lappend unit $found
+        }
+        lappend units $unit
+    }
+    return $units
+}
+
+# Nearest-first order of units from a start point
+proc scan_order {units start} {
+    set left {}
+    foreach unit $units {
+        lappend left [list $unit {*}[scan_centre [lindex $unit 0]]]
+    }
+    lassign $start x y
+    set order {}
+    while {[llength $left]} {
+        set best -1
+        set best_distance 0
+        set index 0
+        foreach entry $left {
+            set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set entry [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend order {*}[lindex $entry 0]
+        set x [lindex $entry 1]
+        set y [lindex $entry 2]
+    }
+    return $order
+}
+
+proc scan_output_net {inst index} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] scan_net_$index]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc scan_stitch {chain_file} {
+    set block [ord::get_db_block]
+    set channel [open $chain_file w]
+    puts $channel "# chain phase length inversions, then the registers from scan_in to the lockup latch"
+    set lengths {}
+    set serial 0
+    foreach phase {0 1 2 3} {
+        lassign [scan_phase_sinks $phase] registers latches
+        set units [scan_units $registers]
+
+        # West and east halves by the units' x
+        set sorted [lsort -integer -index 1 [lmap unit $units { list $unit [lindex [scan_centre [lindex $unit 0]] 0] }]]
+        set half [expr {[llength $sorted] / 2}]
+        set halves [list \
+            [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 0 }] \
+            [lmap entry [lrange $sorted $half end] { lindex $entry 0 }]]
+
+        foreach side {0 1} {
+            set chain [expr {2 * $phase + $side}]
+            set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+            set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+
+            # Lockup latch of the chain: the latch of this phase that drives
+            # scan_out, through the port's buffers if synthesis put any there
+            set lockup ""
+            set net $out_net
+            while {$lockup eq ""} {
+                set driver ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq ""} {
+                    break
+                } elseif {$driver in $latches} {
+                    set lockup $driver
+                } elseif {[string match BUF* [[$driver getMaster] getName]]} {
+                    set net [[$driver findITerm A] getNet]
+                } else {
+                    break
+                }
+            }
+            if {$lockup eq ""} {
+                error "scan_stitch: no lockup latch of phase $phase drives scan_out\[$chain\]"
+            }
+
+            set order [scan_order [lindex $halves $side] [scan_pin_centre "scan_in\[$chain\]"]]
+            set previous $in_net
+            foreach inst $order {
+                [$inst findITerm SI] connect $previous
+                set previous [scan_output_net $inst [incr serial]]
+            }
+            set latch_data [$lockup findITerm D]
+            $latch_data disconnect
+            $latch_data connect $previous
+
+            set length [llength $order]
+            lappend lengths $length
+            puts $channel "chain $chain phase $phase length $length inversions $length"
+            foreach inst $order {
+                puts $channel "  [$inst getName]"
+            }
+            puts $channel "  [$lockup getName]"
+        }
+    }
+    close $channel
+
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set spread [expr {100.0 * ($longest - $shortest) / $longest}]
+    puts [format "scan_stitch: chains %s, spread %.1f%%" [join $lengths " "] $spread]
+    return $lengths
+}
