@@ -101,10 +101,10 @@ $(TILE)/place.sum: $(TILE)/stitch.odb flow/tile/place.tcl $(FLOW_COMMON) constra
 $(TILE)/place.odb: $(TILE)/place.sum
 	$(call layout,$(TILE),ppg_tile,flow/tile/place.tcl,$(TILE)/place.log)
 
-$(TILE)/ppg_tile.sum: $(TILE)/place.odb flow/tile/abstract.tcl $(FLOW_COMMON) FORCE
+$(TILE)/ppg_tile.sum: $(TILE)/place.odb flow/tile/abstract.tcl $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
 	$(call stamp,$(PNR_RUN) flow/tile/abstract.tcl)
 
-$(TILE)/ppg_tile.lef: $(TILE)/ppg_tile.sum
+$(TILE)/ppg_tile.lef $(TILE)/ppg_tile_ss.lib &: $(TILE)/ppg_tile.sum
 	$(call layout,$(TILE),ppg_tile,flow/tile/abstract.tcl,$(TILE)/abstract.log)
 
 # TOP

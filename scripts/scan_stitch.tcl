@@ -4,7 +4,10 @@
 # scan_clkp reaches through the group clock muxes and clock gates; they are
 # split by x at their median into chains 2p (west half) and 2p+1 (east half).
 # Each chain starts at scan_in[k], visits its registers nearest first, and
-# ends at the D pin of the lockup latch that drives scan_out[k]. The two
+# ends at the D pin of the lockup latch that the RTL joins to scan_in[k]. A
+# register that drives scan_out[k] itself (the top's last chain register)
+# takes its chain data on SI as well as on D and stays out of the chain. The
+# two
 # stages of a synchronizer stay together, first stage first, so that no chain
 # ends on a first stage and a first stage feeds only its second.
 #
@@ -138,6 +141,42 @@ proc scan_output_net {inst index} {
     return $net
 }
 
+# The net behind any buffers that drive a net
+proc scan_source_net {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# The cell behind any buffers and inverters that drive a net
+proc scan_driver {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 proc scan_stitch {chain_file} {
     set block [ord::get_db_block]
     set channel [open $chain_file w]
@@ -146,6 +185,24 @@ proc scan_stitch {chain_file} {
     set serial 0
     foreach phase {0 1 2 3} {
         lassign [scan_phase_sinks $phase] registers latches
+
+        # Registers that drive a scan_out port end a chain of the level above
+        set enders {}
+        foreach side {0 1} {
+            set chain [expr {2 * $phase + $side}]
+            set driver [scan_driver [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+            if {$driver ne "" && $driver in $registers} {
+                [$driver findITerm SI] connect [[$driver findITerm D] getNet]
+                lappend enders $driver
+            }
+        }
+        set kept {}
+        foreach inst $registers {
+            if {$inst ni $enders} {
+                lappend kept $inst
+            }
+        }
+        set registers $kept
         set units [scan_units $registers]
 
         # West and east halves by the units' x
@@ -158,31 +215,17 @@ proc scan_stitch {chain_file} {
         foreach side {0 1} {
             set chain [expr {2 * $phase + $side}]
             set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-            set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
 
-            # Lockup latch of the chain: the latch of this phase that drives
-            # scan_out, through the port's buffers if synthesis put any there
+            # Lockup latch of the chain: the latch of this phase that the RTL
+            # joins to scan_in, through input buffers if synthesis put any there
             set lockup ""
-            set net $out_net
-            while {$lockup eq ""} {
-                set driver ""
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        set driver [$iterm getInst]
-                    }
-                }
-                if {$driver eq ""} {
-                    break
-                } elseif {$driver in $latches} {
-                    set lockup $driver
-                } elseif {[string match BUF* [[$driver getMaster] getName]]} {
-                    set net [[$driver findITerm A] getNet]
-                } else {
-                    break
+            foreach latch $latches {
+                if {[scan_source_net [[$latch findITerm D] getNet]] eq $in_net} {
+                    set lockup $latch
                 }
             }
             if {$lockup eq ""} {
-                error "scan_stitch: no lockup latch of phase $phase drives scan_out\[$chain\]"
+                error "scan_stitch: no lockup latch of phase $phase takes scan_in\[$chain\]"
             }
 
             set order [scan_order [lindex $halves $side] [scan_pin_centre "scan_in\[$chain\]"]]
