@@ -8,6 +8,7 @@
 #   make tile-place      timed placement, its timing in every mode and its picture
 #   make tile-abstract   the tile's LEF for the top, from its placement
 #   make top-synth, top-floorplan, top-stitch, top-place    the same for the top
+#   make tile-power      power of the tile's netlist at SS and TT, default activity
 #   make ci-flow         the tile through placement, held to its constraints in every mode
 #   make clean           removes build/ppg_tile and build/ppg_top
 #
@@ -20,7 +21,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all FORCE clean ci-flow tile-synth tile-orders tile-floorplan tile-stitch tile-place \
+.PHONY: all FORCE clean ci-flow tile-power tile-synth tile-orders tile-floorplan tile-stitch tile-place \
         tile-abstract top-synth top-floorplan top-stitch top-place
 
 TILE := build/ppg_tile
@@ -107,6 +108,18 @@ $(TILE)/ppg_tile.sum: $(TILE)/place.odb flow/tile/abstract.tcl $(FLOW_COMMON) co
 $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_ss.lib &: $(TILE)/ppg_tile.sum
 	$(call layout,$(TILE),ppg_tile,flow/tile/abstract.tcl,$(TILE)/abstract.log)
 
+tile-power: $(TILE)/synth_power_ss.txt $(TILE)/synth_power_tt.txt
+
+$(TILE)/power.sum: $(TILE)/synth.v flow/power.tcl $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
+	$(call stamp,$(PNR_RUN) flow/power.tcl SS TT)
+
+$(TILE)/synth_power_ss.txt $(TILE)/synth_power_tt.txt &: $(TILE)/power.sum
+	@for corner in SS TT; do \
+	    echo "power: ppg_tile at $$corner"; \
+	    CORNER=$$corner DESIGN=ppg_tile OUT=$(TILE) $(PNR_RUN) flow/power.tcl > $(TILE)/power_$$corner.log 2>&1 \
+	        || { tail -20 $(TILE)/power_$$corner.log; exit 1; }; \
+	done
+
 # TOP
 
 top-synth: $(TOP)/synth.v
@@ -122,19 +135,19 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 	@rm -f $@
 	$(SYNTH_RUN) ppg_top $(TOP) $(THREADS) > $(TOP)/synth.log 2>&1 || { tail -30 $(TOP)/synth.log; exit 1; }
 
-$(TOP)/floorplan.sum: $(TOP)/synth.v $(TILE)/ppg_tile.lef flow/top/floorplan.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
+$(TOP)/floorplan.sum: $(TOP)/synth.v $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_ss.lib flow/top/floorplan.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
 	$(call stamp,$(PNR_RUN) flow/top/floorplan.tcl)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
 	$(call layout,$(TOP),ppg_top,flow/top/floorplan.tcl,$(TOP)/floorplan.log)
 
-$(TOP)/stitch.sum: $(TOP)/floorplan.odb $(TILE)/ppg_tile.lef flow/top/stitch.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
+$(TOP)/stitch.sum: $(TOP)/floorplan.odb $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_ss.lib flow/top/stitch.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
 	$(call stamp,$(PNR_RUN) flow/top/stitch.tcl)
 
 $(TOP)/stitch.odb: $(TOP)/stitch.sum
 	$(call layout,$(TOP),ppg_top,flow/top/stitch.tcl,$(TOP)/stitch.log)
 
-$(TOP)/place.sum: $(TOP)/stitch.odb $(TILE)/ppg_tile.lef flow/top/place.tcl $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
+$(TOP)/place.sum: $(TOP)/stitch.odb $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_ss.lib flow/top/place.tcl $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
 	$(call stamp,$(PNR_RUN) flow/top/place.tcl)
 
 $(TOP)/place.odb: $(TOP)/place.sum

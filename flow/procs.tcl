@@ -19,6 +19,7 @@ proc read_kit {corner} {
     }
     if {$::design eq "ppg_top"} {
         read_liberty $kit_sram_lib
+        read_liberty $::out/../ppg_tile/ppg_tile_[string tolower $corner].lib
     }
 }
 
@@ -62,7 +63,10 @@ proc seed_units {units rest} {
     set seed 1
     set seeded {}
     foreach {name boxes prefixes} $units {
-        set insts [unit_instances $prefixes]
+        set insts [lmap inst [unit_instances $prefixes] {
+            if {[[$inst getMaster] isBlock]} continue
+            set inst
+        }]
         set area 0.0
         foreach inst $insts {
             set seed [seed_place $inst $boxes $seed $dbu]
@@ -78,7 +82,7 @@ proc seed_units {units rest} {
             $name [llength $insts] $prefixes $area $box_area [expr {100 * $area / $box_area}]]
     }
     foreach inst [$block getInsts] {
-        if {[$inst isFixed] || [dict exists $seeded [$inst getName]]} {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock] || [dict exists $seeded [$inst getName]]} {
             continue
         }
         set seed [seed_place $inst $rest $seed $dbu]

@@ -1,20 +1,24 @@
 # Stitches the scan chains of a placed level by location.
 #
 # Chain k runs on shift phase k/2. The registers of phase p are those that
-# scan_clkp reaches through the group clock muxes and clock gates; they are
-# split by x at their median into chains 2p (west half) and 2p+1 (east half).
-# Each chain starts at scan_in[k], visits its registers nearest first, and
-# ends at the D pin of the lockup latch that the RTL joins to scan_in[k]. A
-# register that drives scan_out[k] itself (the top's last chain register)
-# takes its chain data on SI as well as on D and stays out of the chain. The
-# two
-# stages of a synchronizer stay together, first stage first, so that no chain
-# ends on a first stage and a first stage feeds only its second.
+# scan_clkp reaches through the group clock muxes and clock gates. In the
+# tile, whose chain pins are in the middle of an edge, they are split by x
+# at their median into chains 2p (west half) and 2p+1 (east half), and each
+# chain visits its registers nearest first. In the top, whose chain pins are
+# at the west end of the spine, the two chains take alternate registers by x
+# and run out along the north half of the spine and back along the south.
+# Each chain starts at scan_in[k] and ends at the D pin of the lockup latch
+# that the RTL joins to scan_in[k]. A register that drives scan_out[k]
+# itself (the top's last chain register) takes its chain data on SI as well
+# as on D and stays out of the chain. The two stages of a synchronizer stay
+# together, first stage first, so that no chain ends on a first stage and a
+# first stage feeds only its second.
 #
 # The scan flops have only QN, so every register inverts the shift data. The
 # chain file lists each chain with its phase, length and register order.
 
-# Cells that scan_clkp reaches, as {registers latches}
+# Cells that scan_clkp reaches, as {registers latches}; hardened blocks and
+# SRAMs have chains or no scan of their own
 proc scan_phase_sinks {phase} {
     set block [ord::get_db_block]
     set start [[$block findBTerm scan_clk$phase] getNet]
@@ -30,6 +34,9 @@ proc scan_phase_sinks {phase} {
                 continue
             }
             set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
             if {[string match SDF* $master]} {
@@ -131,6 +138,21 @@ proc scan_order {units start} {
     return $order
 }
 
+# Out along the north half of the units by x and back along the south half,
+# so that a chain that enters and leaves at the same end stays short
+proc scan_loop {units} {
+    set placed [lmap unit $units { list $unit {*}[scan_centre [lindex $unit 0]] }]
+    set by_y [lsort -integer -index 2 $placed]
+    set half [expr {[llength $by_y] / 2}]
+    set south [lsort -integer -decreasing -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
+    set north [lsort -integer -index 1 [lrange $by_y $half end]]
+    set order {}
+    foreach entry [concat $north $south] {
+        lappend order {*}[lindex $entry 0]
+    }
+    return $order
+}
+
 proc scan_output_net {inst index} {
     set iterm [$inst findITerm QN]
     set net [$iterm getNet]
@@ -177,7 +199,7 @@ proc scan_driver {net} {
     }
 }
 
-proc scan_stitch {chain_file} {
+proc scan_stitch {chain_file {style halves}} {
     set block [ord::get_db_block]
     set channel [open $chain_file w]
     puts $channel "# chain phase length inversions, then the registers from scan_in to the lockup latch"
@@ -205,12 +227,23 @@ proc scan_stitch {chain_file} {
         set registers $kept
         set units [scan_units $registers]
 
-        # West and east halves by the units' x
+        # Split of the phase's units between its two chains: west and east
+        # halves by x (halves), or alternate units by x, each chain then
+        # running the whole length out and back (loops)
         set sorted [lsort -integer -index 1 [lmap unit $units { list $unit [lindex [scan_centre [lindex $unit 0]] 0] }]]
         set half [expr {[llength $sorted] / 2}]
-        set halves [list \
-            [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 0 }] \
-            [lmap entry [lrange $sorted $half end] { lindex $entry 0 }]]
+        if {$style eq "halves"} {
+            set halves [list \
+                [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 0 }] \
+                [lmap entry [lrange $sorted $half end] { lindex $entry 0 }]]
+        } else {
+            set halves {{} {}}
+            set index 0
+            foreach entry $sorted {
+                lset halves [expr {$index % 2}] [concat [lindex $halves [expr {$index % 2}]] [list [lindex $entry 0]]]
+                incr index
+            }
+        }
 
         foreach side {0 1} {
             set chain [expr {2 * $phase + $side}]
@@ -228,7 +261,11 @@ proc scan_stitch {chain_file} {
                 error "scan_stitch: no lockup latch of phase $phase takes scan_in\[$chain\]"
             }
 
-            set order [scan_order [lindex $halves $side] [scan_pin_centre "scan_in\[$chain\]"]]
+            if {$style eq "halves"} {
+                set order [scan_order [lindex $halves $side] [scan_pin_centre "scan_in\[$chain\]"]]
+            } else {
+                set order [scan_loop [lindex $halves $side]]
+            }
             set previous $in_net
             foreach inst $order {
                 [$inst findITerm SI] connect $previous

@@ -135,10 +135,15 @@ foreach pin $bottom_pins {
     set x [expr {$x + $pin_pitch}]
 }
 
+# Pins inside the die are not moved onto tracks by the placer: M4 and M5
+# tracks start at 0.012 um with a pitch of 0.048 um.
+proc on_track {value} {
+    expr {0.012 + 0.048 * round(($value - 0.012) / 0.048)}
+}
 set pin_length 0.4
 set left_pitch [expr {($height - $notch_y - 2.0) / 31}]
 for {set bit 0} {$bit < 32} {incr bit} {
-    set y [expr {$notch_y + 1.0 + $left_pitch * $bit}]
+    set y [on_track [expr {$notch_y + 1.0 + $left_pitch * $bit}]]
     place_pin -pin_name "dac_data\[$bit\]" -layer M4 \
         -location [list [expr {$notch_x - $pin_length / 2}] $y] -pin_size [list $pin_length 0.024]
 }
@@ -150,7 +155,7 @@ set bottom_pitch [expr {($width - $notch_x - 2.0) / ([llength $notch_pins] - 1)}
 set x [expr {$notch_x + 1.0}]
 foreach pin $notch_pins {
     place_pin -pin_name $pin -layer M5 \
-        -location [list $x [expr {$notch_y - $pin_length / 2}]] -pin_size [list 0.024 $pin_length]
+        -location [list [on_track $x] [expr {$notch_y - $pin_length / 2}]] -pin_size [list 0.024 $pin_length]
     set x [expr {$x + $bottom_pitch}]
 }
 

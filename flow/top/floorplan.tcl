@@ -1,0 +1,216 @@
+source flow/procs.tcl
+source scripts/scan_swap.tcl
+
+read_kit SS
+read_verilog $out/synth.v
+link_design $design
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+    expr {round($value * $::dbu)}
+}
+
+# DIE
+# Two rows of four tiles about a horizontal spine. A plain channel of 10.8 um
+# lies between the tiles of a pair and between the pairs, so the die is four
+# tile widths and three channels wide, with a little over 2 um at each edge
+# for putting the tiles' pins on track. The spine holds the SRAMs (42 um
+# tall) with room for the sequencers beside them, and is 276 rows high.
+set tile_master [[$block findInst u_lane0] getMaster]
+set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
+set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
+set channel 10.8
+set margin 2.16
+set spine [expr {276 * $kit_row_height}]
+set die_width [expr {2 * $margin + 4 * $tile_width + 3 * $channel + 0.24}]
+set die_height [expr {2 * $margin + 2 * $tile_height + $spine + 0.24}]
+set spine_bottom [expr {$margin + $tile_height}]
+set spine_top [expr {$spine_bottom + $spine}]
+set core_margin 1.08
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+        [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+    -site $kit_site
+source $kit_tracks_script
+puts [format "die %.2f x %.2f um, tiles %.2f x %.2f um, spine %.2f to %.2f um" \
+    $die_width $die_height $tile_width $tile_height $spine_bottom $spine_top]
+
+# MACRO ORIGINS
+# A macro's M4 and M5 pins must land on the top's tracks (0.012 um plus
+# multiples of 0.048 um). A pin on track in the macro stays on track where
+# the origin is on the 0.048 grid, and, along a mirrored axis, where the
+# origin is 0.024 less the macro's size on that grid.
+proc on_grid {value size mirrored} {
+    set offset [expr {$mirrored ? fmod(0.024 - $size, 0.048) : 0.0}]
+    if {$offset < 0} {
+        set offset [expr {$offset + 0.048}]
+    }
+    expr {$offset + 0.048 * ceil(($value - $offset) / 0.048 - 1e-6)}
+}
+
+# TILES
+# The north row is R0, MY, R0, MY, so every spine edge faces south and the
+# notches of a pair meet at the die's north edge; the south row is MX, R180,
+# MX, R180. Lane N is in column N mod 4.
+set north_orients {R0 MY R0 MY}
+set south_orients {MX R180 MX R180}
+set north_y [on_grid $spine_top $tile_height 0]
+set south_y [on_grid $margin $tile_height 1]
+set next_x $margin
+for {set column 0} {$column < 4} {incr column} {
+    set x($column) [on_grid $next_x $tile_width [expr {$column % 2}]]
+    set next_x [expr {$x($column) + $tile_width + $channel}]
+    place_macro -macro_name u_lane$column -location [list $x($column) $north_y] \
+        -orientation [lindex $north_orients $column]
+    place_macro -macro_name u_lane[expr {$column + 4}] -location [list $x($column) $south_y] \
+        -orientation [lindex $south_orients $column]
+}
+
+# SRAMS
+# Each column's part of the spine holds the SRAMs of its two lanes. Their
+# pins (west edge, M4) face their sequencers, which sit in the middle of the
+# column by the tiles' symbol pins: lane N's SRAM east of the middle in R0 by
+# the north edge of the spine, lane N+4's west of it in MY by the south edge.
+set sram_master [[$block findInst u_sram0/u_ram] getMaster]
+set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+set sram_gap 8.64
+for {set column 0} {$column < 4} {incr column} {
+    set middle [expr {$x($column) + $tile_width / 2}]
+    place_macro -macro_name u_sram$column/u_ram \
+        -location [list [expr {$middle + $sram_gap}] [on_grid [expr {$spine_top - 2.16 - $sram_height}] 0 0]] \
+        -orientation R0
+    place_macro -macro_name u_sram[expr {$column + 4}]/u_ram \
+        -location [list [expr {$middle - $sram_gap - $sram_width}] [on_grid [expr {$spine_bottom + 2.16}] 0 0]] \
+        -orientation MY
+}
+
+# ROWS AND NOTCHES
+# Standard cells stay in the spine: the channels are for the hops between
+# tiles, and rows there would be too short for taps. The notches keep the
+# DAC serializers, so no wire of the top enters them.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [um $spine_bottom] || [$box yMax] > [um $spine_top]} {
+        odb::dbRow_destroy $row
+    }
+}
+cut_rows -halo_width_x 2.16 -halo_width_y 1.08
+for {set column 0} {$column < 4} {incr column} {
+    foreach lane [list $column [expr {$column + 4}]] {
+        set box [[$block findInst u_lane$lane] getBBox]
+        set x1 [expr {double([$box xMin]) / $dbu}]
+        set y1 [expr {double([$box yMin]) / $dbu}]
+        set x2 [expr {double([$box xMax]) / $dbu}]
+        set y2 [expr {double([$box yMax]) / $dbu}]
+        set half_x [expr {($x1 + $x2) / 2}]
+        set half_y [expr {($y1 + $y2) / 2}]
+        set orient [[$block findInst u_lane$lane] getOrient]
+        set notch_x [expr {$orient in {R0 MX} ? [list $half_x $x2] : [list $x1 $half_x]}]
+        set notch_y [expr {$lane < 4 ? [list $half_y $y2] : [list $y1 $half_y]}]
+        set notch [list [lindex $notch_x 0] [lindex $notch_y 0] [lindex $notch_x 1] [lindex $notch_y 1]]
+        foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+            create_obstruction -region $notch -layer $layer
+        }
+    }
+}
+
+# TAPS
+tapcell -distance $kit_tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
+    -halo_width_x 2.16 -halo_width_y 1.08
+
+# POWER GRID
+# Rails on M1 and M2 and straps on M5 and M6 serve the spine's cells. M7
+# straps run over the whole die and meet the tiles' M6 pins; M8 and M9 carry
+# power only, as meshes under the 50 um bump array, each net every 50 um.
+# Via cut pitches keep the V6 and V8 arrays within the kit's spacing.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name top -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+define_pdn_grid -name tiles -macro -cells ppg_tile -grid_over_pg_pins
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+define_pdn_grid -name srams -macro -cells fakeram_256x64 -halo {2.16 1.08 2.16 1.08}
+add_pdn_connect -grid srams -layers {M4 M5}
+pdngen
+
+# PINS
+# The DAC ports lie on the tiles' own pins at the notch edges. Every other
+# port sits on the west edge at the end of the spine, on M4.
+foreach lane {0 1 2 3 4 5 6 7} {
+    set tile [$block findInst u_lane$lane]
+    foreach iterm [$tile getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match dac_* $pin]} {
+            continue
+        }
+        set port [string map [list dac_ dac${lane}_] $pin]
+        set bterm [$block findBTerm $port]
+        set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+        set box [$iterm getBBox]
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $bpin setPlacementStatus FIRM
+    }
+}
+set west_pins {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {![string match dac* $name] && [$port getSigType] eq "SIGNAL"} {
+        lappend west_pins $name
+    }
+}
+set west_pins [lsort -dictionary $west_pins]
+set pin_pitch 0.48
+set y [expr {($spine_bottom + $spine_top) / 2 - $pin_pitch * ([llength $west_pins] - 1) / 2}]
+foreach pin $west_pins {
+    place_pin -pin_name $pin -layer M4 -location [list 0 $y] -force_to_die_boundary
+    set y [expr {$y + $pin_pitch}]
+}
+
+# SCAN FLIP-FLOPS
+# The constraints are read once the cells are swapped, since exceptions on
+# the old cells would be dropped with them.
+scan_swap scan_en
+read_mode all 0
+
+# UNITS
+# Sequencers start between their SRAM's pins and their tile's symbol pins,
+# each column's distribution in the middle of its part of the spine, and the
+# ring master, the register node and the scan ends at the west end by the
+# host and tester pins.
+set units {}
+for {set column 0} {$column < 4} {incr column} {
+    set middle [expr {$x($column) + $tile_width / 2}]
+    lappend units seq$column \
+        [list [list [expr {$middle - 14}] [expr {$spine_top - 28}] [expr {$middle + $sram_gap}] $spine_top]] \
+        [list u_seq$column u_sram$column]
+    lappend units seq[expr {$column + 4}] \
+        [list [list [expr {$middle - $sram_gap}] $spine_bottom [expr {$middle + 14}] [expr {$spine_bottom + 28}]]] \
+        [list u_seq[expr {$column + 4}] u_sram[expr {$column + 4}]]
+    lappend units column$column \
+        [list [list [expr {$middle - 20}] [expr {$spine_bottom + 28}] [expr {$middle + 20}] [expr {$spine_top - 28}]]] \
+        [list u_column$column]
+}
+lappend units ring [list [list $margin $spine_bottom 60 $spine_top]] {u_ring_master u_top_regs}
+seed_units $units [list [list $margin $spine_bottom 40 $spine_top]]
+
+report_design_area
+save_stage floorplan
