@@ -3,6 +3,8 @@ module ppg_timing #(
     parameter ORDER = 3
 ) (
     input  wire        clk,
+    input  wire        step_delay_clk,
+    input  wire        displacement_delay_clk,
     input  wire        rst_n,
     input  wire        command_start,
     input  wire        command_stop,
@@ -242,6 +244,9 @@ module ppg_timing #(
 
     // DELAY TO THE SAMPLE SIDE
 
+    // The two long delay lines have clocks of their own so that the tile can
+    // balance its clock groups with them. All three are the core clock.
+
     wire [26:0]             sample_step;
     wire [25:0]             sample_displacement;
     wire                    grant_late;
@@ -249,12 +254,21 @@ module ppg_timing #(
     wire                    sample_valid = sample_valid_line[SAMPLE_DELAY-1];
 
     ppg_timing_delay #(
-        .WIDTH (53),
+        .WIDTH (27),
         .DEPTH (SAMPLE_DELAY)
-    ) u_sample_delay (
-        .clk      (clk),
-        .in_data  ({credit_displacement, credit_step}),
-        .out_data ({sample_displacement, sample_step})
+    ) u_step_delay (
+        .clk      (step_delay_clk),
+        .in_data  (credit_step),
+        .out_data (sample_step)
+    );
+
+    ppg_timing_delay #(
+        .WIDTH (26),
+        .DEPTH (SAMPLE_DELAY)
+    ) u_displacement_delay (
+        .clk      (displacement_delay_clk),
+        .in_data  (credit_displacement),
+        .out_data (sample_displacement)
     );
 
     ppg_timing_delay #(
