@@ -33,7 +33,8 @@ module ppg_sequencer (
 
     reg [12:0] position;               // first pattern position of the next group
     reg [13:0] remaining;              // length minus position
-    reg [12:0] length_less4;
+    reg [13:0] pattern_length;
+    reg        more;                   // remaining above 4, the next group starts inside the pattern
     reg        read_needed;
     reg [7:0]  read_address;
     reg        from_first;             // next group starts in word 0
@@ -91,11 +92,15 @@ module ppg_sequencer (
     end
 
     // NEXT GROUP
-    wire        more = (|remaining[13:3]) | (remaining[2] & (|remaining[1:0]));
     wire [12:0] position_step = position + 13'd4;
     wire [13:0] remaining_step = remaining - 14'd4;
-    wire [13:0] remaining_wrap = {1'b0, length_less4} + remaining;
     wire [1:0]  position_wrap = 2'd0 - remaining[1:0];
+    wire [13:0] remaining_wrap = pattern_length - {12'd0, position_wrap};
+
+    // The wrap decision is registered a group ahead, so it selects between
+    // finished sums instead of feeding them.
+    wire        more_step = remaining > 14'd8;
+    wire        more_wrap = pattern_length > {11'd0, 1'b1, position_wrap};
 
     wire [12:0] position_next = more ? position_step : {11'd0, position_wrap};
     wire [13:0] remaining_next = more ? remaining_step : remaining_wrap;
@@ -104,31 +109,25 @@ module ppg_sequencer (
     // boundary, or the one it runs into from the last three positions of a word.
     // Word 0 comes from its own register, and the word of the previous group's last
     // symbol is the newest word read, or the previous one if this group reads.
-    wire [4:0]  offset_next = position_next[4:0];
-    wire        word_zero_next = ~|position_next[12:5];
-    wire        tail_next = (&offset_next[4:2]) & (|offset_next[1:0]);
-    wire [1:0]  tail_length_next = ~offset_next[1:0] + 2'd1;
-    wire        reach_next = (|remaining_next[13:2]) | (remaining_next[1:0] > tail_length_next);
-    wire        crosses_next = tail_next & reach_next;
-    wire        boundary_next = (~|offset_next) & ~word_zero_next;
+    // Both cases follow from this group's position, which keeps the adders out of
+    // these terms.
+    wire [4:0]  word_rest = 5'd0 - position[4:0];
+    wire        tail_next = (position[4:2] == 3'b110) & (|position[1:0]);
+    wire        crosses_next = tail_next & (remaining > {9'd0, word_rest});
+    wire        boundary_next = more & (position[4:0] == 5'd28);
+    wire        word_zero_next = ~more | (position < 13'd28);
+    wire        previous_next = crosses_next & (|position[12:5]);
 
     // Word of position + 7, the one read in both cases
     wire [7:0]  read_word_next = position[12:5] + {7'd0, position[4:0] >= 5'd25};
 
+    // A start sets every one of these before the first credit, so they need no reset
     always @(posedge clk) begin
-        if (!rst_n) begin
-            position <= 13'd0;
-            remaining <= 14'd0;
-            length_less4 <= 13'd0;
-            read_needed <= 1'b0;
-            read_address <= 8'd0;
-            from_first <= 1'b0;
-            from_previous <= 1'b0;
-            first_group <= 1'b0;
-        end else if (start) begin
+        if (start) begin
             position <= 13'd0;
             remaining <= length;
-            length_less4 <= length[12:0] - 13'd4;
+            pattern_length <= length;
+            more <= length > 14'd4;
             read_needed <= 1'b1;
             read_address <= 8'd0;
             from_first <= 1'b1;
@@ -137,10 +136,11 @@ module ppg_sequencer (
         end else if (credit_seen) begin
             position <= position_next;
             remaining <= remaining_next;
+            more <= more ? more_step : more_wrap;
             read_needed <= crosses_next | boundary_next;
             read_address <= read_word_next;
             from_first <= word_zero_next;
-            from_previous <= crosses_next & ~word_zero_next;
+            from_previous <= previous_next;
             first_group <= 1'b0;
         end
     end
