@@ -1,6 +1,6 @@
 // One sample lane of the Farrow interpolator, five register stages from taps to sum.
 module ppg_farrow #(
-    parameter ORDER = 3
+    parameter ORDER = 2
 ) (
     input  wire        clk,
     input  wire [31:0] seg,

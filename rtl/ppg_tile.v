@@ -1,6 +1,6 @@
 // Lane tile: symbol store, timing, jitter, eight Farrow lanes and the DAC port.
 module ppg_tile #(
-    parameter ORDER = 3
+    parameter ORDER = 2
 ) (
     input  wire        clk,
     input  wire        ring_clk,
@@ -31,27 +31,27 @@ module ppg_tile #(
     // CLOCK GROUP OF EACH UNIT
 
     // Group p shifts on scan_clk<p> and carries chains 2p and 2p+1, so the
-    // four groups must hold nearly equal register counts. Groups 2 and 3
-    // hold one arm of Farrow lanes each, and the shared units fill up the
-    // rest. The two delay lines of the timing side are the finest step.
+    // four groups must hold nearly equal register counts. The split below
+    // follows the register counts of the synthesized tile at its order; the
+    // two delay lines of the timing side are the finest step.
     localparam integer GROUP_TIMING = 0;
-    localparam integer GROUP_WINDOW = 0;
-    localparam integer GROUP_DISPLACEMENT_DELAY = 1;
+    localparam integer GROUP_WINDOW = 2;
+    localparam integer GROUP_DISPLACEMENT_DELAY = 0;
     localparam integer GROUP_JITTER = 1;
-    localparam integer GROUP_RING_CORE = 1;
-    localparam integer GROUP_DAC = 1;
-    localparam integer GROUP_FARROW0 = 2;
+    localparam integer GROUP_RING_CORE = 3;
+    localparam integer GROUP_DAC = 3;
+    localparam integer GROUP_FARROW0 = 1;
     localparam integer GROUP_FARROW1 = 2;
     localparam integer GROUP_FARROW2 = 2;
     localparam integer GROUP_FARROW3 = 2;
-    localparam integer GROUP_STEP_DELAY = 2;
-    localparam integer GROUP_FARROW4 = 3;
+    localparam integer GROUP_STEP_DELAY = 1;
+    localparam integer GROUP_FARROW4 = 2;
     localparam integer GROUP_FARROW5 = 3;
     localparam integer GROUP_FARROW6 = 3;
     localparam integer GROUP_FARROW7 = 3;
     localparam integer GROUP_RING_RING = 3;
     localparam integer GROUP_PRBS = 3;
-    localparam integer GROUP_RESET = 3;
+    localparam integer GROUP_RESET = 1;
 
     // CLOCK MUXES
 

@@ -1,6 +1,6 @@
 // Stream timeline, credit grants, sample positions and slip control of one lane.
 module ppg_timing #(
-    parameter ORDER = 3
+    parameter ORDER = 2
 ) (
     input  wire        clk,
     input  wire        step_delay_clk,
