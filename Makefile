@@ -105,7 +105,7 @@ $(TILE)/place.odb: $(TILE)/place.sum
 $(TILE)/ppg_tile.sum: $(TILE)/place.odb flow/tile/abstract.tcl $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
 	$(call stamp,$(PNR_RUN) flow/tile/abstract.tcl)
 
-$(TILE)/ppg_tile.lef $(TILE)/ppg_tile_ss.lib &: $(TILE)/ppg_tile.sum
+$(TILE)/ppg_tile.lef $(TILE)/ppg_tile_SS.lib &: $(TILE)/ppg_tile.sum
 	$(call layout,$(TILE),ppg_tile,flow/tile/abstract.tcl,$(TILE)/abstract.log)
 
 tile-power: $(TILE)/synth_power_ss.txt $(TILE)/synth_power_tt.txt
@@ -135,19 +135,19 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 	@rm -f $@
 	$(SYNTH_RUN) ppg_top $(TOP) $(THREADS) > $(TOP)/synth.log 2>&1 || { tail -30 $(TOP)/synth.log; exit 1; }
 
-$(TOP)/floorplan.sum: $(TOP)/synth.v $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_ss.lib flow/top/floorplan.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
+$(TOP)/floorplan.sum: $(TOP)/synth.v $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_SS.lib flow/top/floorplan.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
 	$(call stamp,$(PNR_RUN) flow/top/floorplan.tcl)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
 	$(call layout,$(TOP),ppg_top,flow/top/floorplan.tcl,$(TOP)/floorplan.log)
 
-$(TOP)/stitch.sum: $(TOP)/floorplan.odb $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_ss.lib flow/top/stitch.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
+$(TOP)/stitch.sum: $(TOP)/floorplan.odb $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_SS.lib flow/top/stitch.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
 	$(call stamp,$(PNR_RUN) flow/top/stitch.tcl)
 
 $(TOP)/stitch.odb: $(TOP)/stitch.sum
 	$(call layout,$(TOP),ppg_top,flow/top/stitch.tcl,$(TOP)/stitch.log)
 
-$(TOP)/place.sum: $(TOP)/stitch.odb $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_ss.lib flow/top/place.tcl $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
+$(TOP)/place.sum: $(TOP)/stitch.odb $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_SS.lib flow/top/place.tcl $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
 	$(call stamp,$(PNR_RUN) flow/top/place.tcl)
 
 $(TOP)/place.odb: $(TOP)/place.sum

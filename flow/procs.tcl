@@ -19,7 +19,7 @@ proc read_kit {corner} {
     }
     if {$::design eq "ppg_top"} {
         read_liberty $kit_sram_lib
-        read_liberty $::out/../ppg_tile/ppg_tile_[string tolower $corner].lib
+        read_liberty $::out/../ppg_tile/ppg_tile_$corner.lib
     }
 }
 

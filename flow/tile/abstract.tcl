@@ -9,4 +9,4 @@ set ports_without_drivers 1
 read_mode all 1
 estimate_parasitics -placement
 write_abstract_lef $out/ppg_tile.lef
-write_timing_model -library_name ppg_tile_ss $out/ppg_tile_ss.lib
+write_timing_model -library_name ppg_tile_SS $out/ppg_tile_SS.lib
