@@ -21,6 +21,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
+.SECONDARY:
 .PHONY: all FORCE clean ci-flow tile-power tile-synth tile-orders tile-floorplan tile-stitch tile-place \
         tile-abstract top-synth top-floorplan top-stitch top-place
 
