@@ -119,9 +119,13 @@ if {$func_clocks} {
 if {$mode in {func capture}} {
     set_input_delay {*}$core -max 500 $test_inputs
     set_input_delay {*}$core -min 0 $test_inputs
+    # The lockup latches run on the group clocks, so in these modes they open
+    # at the falling edge of clk. The next tile's first scan register takes
+    # its functional input while scan_en is 0, so the hop only has to settle
+    # within the period: scan_out owes nothing beyond it.
     set_input_delay {*}$core -max 800 [get_ports {scan_in[*]}]
     set_input_delay {*}$core -min 500 [get_ports {scan_in[*]}]
-    set_output_delay {*}$core -max 300 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
     set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 }
 

@@ -117,14 +117,14 @@ module ppg_tile #(
     // SCAN LOCKUPS
 
     // The flow stitches each chain between scan_in[k] and its lockup latch
-    ppg_lockup u_lockup0 (.clk(scan_clk0), .d(scan_in[0]), .q(scan_out[0]));
-    ppg_lockup u_lockup1 (.clk(scan_clk0), .d(scan_in[1]), .q(scan_out[1]));
-    ppg_lockup u_lockup2 (.clk(scan_clk1), .d(scan_in[2]), .q(scan_out[2]));
-    ppg_lockup u_lockup3 (.clk(scan_clk1), .d(scan_in[3]), .q(scan_out[3]));
-    ppg_lockup u_lockup4 (.clk(scan_clk2), .d(scan_in[4]), .q(scan_out[4]));
-    ppg_lockup u_lockup5 (.clk(scan_clk2), .d(scan_in[5]), .q(scan_out[5]));
-    ppg_lockup u_lockup6 (.clk(scan_clk3), .d(scan_in[6]), .q(scan_out[6]));
-    ppg_lockup u_lockup7 (.clk(scan_clk3), .d(scan_in[7]), .q(scan_out[7]));
+    ppg_lockup u_lockup0 (.clk(core_clk[0]), .d(scan_in[0]), .q(scan_out[0]));
+    ppg_lockup u_lockup1 (.clk(core_clk[0]), .d(scan_in[1]), .q(scan_out[1]));
+    ppg_lockup u_lockup2 (.clk(core_clk[1]), .d(scan_in[2]), .q(scan_out[2]));
+    ppg_lockup u_lockup3 (.clk(core_clk[1]), .d(scan_in[3]), .q(scan_out[3]));
+    ppg_lockup u_lockup4 (.clk(core_clk[2]), .d(scan_in[4]), .q(scan_out[4]));
+    ppg_lockup u_lockup5 (.clk(core_clk[2]), .d(scan_in[5]), .q(scan_out[5]));
+    ppg_lockup u_lockup6 (.clk(core_clk[3]), .d(scan_in[6]), .q(scan_out[6]));
+    ppg_lockup u_lockup7 (.clk(core_clk[3]), .d(scan_in[7]), .q(scan_out[7]));
 
     // RESET
 

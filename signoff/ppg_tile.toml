@@ -24,3 +24,50 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
+
+# PORT BUDGETS AT THE TILE'S EDGE
+# Derived in the implementation plan (Timing budgets at the tile's edge) and
+# written in the tile's constraints.
+[[timing.port]]
+name = ["sym_*", "rst_n"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "capture"]
+input_ns = [0.5, 0.8]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [5.0, 8.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_mode", "scan_en"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
