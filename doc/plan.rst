@@ -25,7 +25,9 @@ Top         ``ppg_top``   the design                   12,000 own, 8 tiles, 8 SR
 
 The tile has one sizing parameter, ``ORDER`` (interpolator order, 2 to 5). Its
 default value is the order in use, so the top instantiates the tile with no
-override.
+override. The first synthesis of the tile at SS, before scan, gave 21,520 cells
+at quadratic, 27,901 at cubic, 36,031 at quartic and 43,065 at quintic.
+Quadratic lies nearest the planned 24,000, so ``ORDER`` is 2.
 
 Clocks, resets and modes
 ------------------------
@@ -87,6 +89,14 @@ received after the start. A group is four symbols, with symbol ``4g+i`` in
 ``sym_credit``, one group at most per cycle, and the sequencer returns the group
 on ``sym_valid`` exactly four cycles after the pulse. ``sym_sync`` with
 ``sym_valid`` marks a group that holds the pattern's first symbol.
+
+The tile accepts only the group that arrives exactly four cycles after a
+credit. Any other group while the lane runs is dropped and sets STATUS.overrun.
+The sequencer discards the groups still in its pipeline when it sends a start,
+so a restart never leaves a stray group. Taps that reach before stream symbol 0
+read whatever the store held before the start, so the samples whose taps reach
+there (the first one to four cycles after a start, more with a negative
+displacement) are not defined.
 
 Timing accumulator
 ~~~~~~~~~~~~~~~~~~
@@ -162,7 +172,8 @@ is the accumulator's fraction. Each slip adds one to SLIP_COUNT (saturating at
 lie outside the window after the slip, which needs a displacement change of
 more than one UI in a cycle at the window's edge, the cycle's eight samples are
 moved back inside the window by the excess without changing the slip offset,
-and STATUS.clamp is set.
+and STATUS.clamp is set. The slip of a clamp cycle still happens and is
+counted.
 
 The displacement range without slips follows from the tap reach
 (``R_f = ORDER - floor(ORDER/2)`` forward, ``floor(ORDER/2)`` back) and the
@@ -229,6 +240,12 @@ gives the triangle ``t = q[20] ? ~q[19:8] : q[19:8]`` (0 to 4095). Then::
 
 SSC_DEPTH is 12 bits, so the spread is at most 6.25% of the step.
 
+The SJ and SSC phases add their frequency or rate once per cycle, which equals
+the products above while the setting is constant. The RJ value of sample cycle
+``k`` uses the low bytes after the eight steps of cycle ``k``, so sample cycle 0
+takes the first eight steps from the seeds. The BUJ bit ``b(k)`` is the bit made
+at step ``k``.
+
 PRBS generator
 ~~~~~~~~~~~~~~
 
@@ -254,7 +271,9 @@ Each new bit is shifted in at bit 0. The eight bits of a group, in the order
 made, form four bit pairs, and each pair (first bit as MSB) is Gray-decoded to
 a symbol: 00 to 0, 01 to 1, 11 to 2, 10 to 3. The generator loads
 ``PRBS_SEED[order-1:0]`` at each start (all ones where that is zero) and its
-clock gate is closed unless the PRBS is selected.
+clock gate is closed unless the PRBS is selected. It makes one group per grant,
+written to the store three cycles after the grant, so the look-ahead in PRBS
+mode is twelve cycles.
 
 Farrow interpolator
 ~~~~~~~~~~~~~~~~~~~
@@ -291,7 +310,21 @@ Markers
 ``dac_marker[0]`` is high for the cycle that holds the first sample of the
 first symbol of a marked group at zero displacement (sample cycle ``c_g``). In
 PRBS mode group 0 is marked. ``dac_marker[1]`` is high for a cycle whose slip
-offset changed.
+offset changed. For a pattern length that is not a multiple of four, the
+marked group's first symbol can lie up to three symbols before the pattern's
+first symbol.
+
+Configuration while a lane runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SOURCE, the PRBS order and the seed are taken at start. STEP, SSC_DEPTH and
+the SSC enable are written while the lane is stopped: a change while it runs
+takes effect within a few cycles, but groups already granted follow the old
+step, so the samples are not defined until the next start. The jitter
+amplitudes, SJ frequency, BUJ filter, the other enables and LEVELS may change
+while the lane runs. Each change takes effect a few cycles after the core copy
+updates, at a cycle that the ring does not fix, and the one or two samples
+already in flight may mix old and new values.
 
 Pipeline and latency
 --------------------
@@ -431,14 +464,52 @@ therefore changes ``scan_en`` only with all four shift clocks, ``clk`` and
 ``ring_clk`` parked low for a shift period, and the clock controller supplies
 the capture pulses on ``clk`` and ``ring_clk``.
 
+Timing budgets
+--------------
+
+============================================ ================ ===========================================
+Ports                                        Modes            Budget, in and out
+============================================ ================ ===========================================
+``dac*``                                     func, capture    output delay 0.4 ns after the mean clock
+                                                              arrival (serializer adjacent)
+``host_*``, top resets, tester port          all              50% of the port's clock period
+tile ``sym_*``, ``rst_n``                    func, capture    0.5 ns each side of the edge
+tile ``ring_*``, ``ring_rst_n``              func, capture    7.5 ns each side
+tile ``scan_in``, ``scan_out``               shift            in 5.0 to 8.0 ns, out 3.0 ns
+tile functional ports                        shift            1.25 ns against each of the four phases
+============================================ ================ ===========================================
+
+The tile's budgets are derived from the hops across the top:
+
+- The symbol port is register to register across the edge, with the
+  sequencer's output register beside the tile's input register. Each side
+  takes half the 1.0 ns period, the top's half including its wire.
+- A ring hop runs from one tile's output register through the top's wires to
+  the next tile's input register, up to a tile width away. Each tile keeps a
+  quarter of the 10 ns period and the wire has the rest.
+- A scan hop leaves through a lockup latch that opens at the falling edge of
+  its phase, so it has half the shift period to the next rising edge: 20% of
+  the period in the sending tile, 10% on the top's wires and 20% in the
+  receiving tile. Inputs arrive between 50% and 80% of the period and outputs
+  owe 30%.
+- In shift, a functional port may meet a register on any phase, and phases are
+  2.5 ns apart, so each side takes half of that against every phase.
+- In func and capture the next tile's first scan register takes its functional
+  input, so ``scan_out`` needs only to settle within the period.
+
 Floorplan
 ---------
 
 The tile is an L in a 2:1 box with the spine edge at the bottom and the notch, a
 quarter of the box, at the top right. The notch holds no cell, wire or supply
 shape of the tile and contains the lane's DAC serializer. Utilization is 58% of
-the L in the routed tile. The first estimate is a 144 x 72 um box with a
-72 x 36 um notch.
+the L in the routed tile. The first estimate was a 144 x 72 um box with a
+72 x 36 um notch. The flow sizes the L from the synthesized netlist: the cell
+area with every flop counted as its scan twin, plus 12% for the clock tree,
+timing repair and hold buffers, divided by 0.58. The box is 2:1 and the notch
+its top right quarter, so the L is 3/8 of the box width squared; the row
+count is rounded up to an even number so that the notch starts on a row
+boundary.
 
 - Symbol, ring, scan, clock and reset pins are in the middle of the bottom edge.
 - The store, timing accumulator and jitter sources sit in the lower left
