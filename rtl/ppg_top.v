@@ -44,13 +44,15 @@ module ppg_top (
 );
 
     // CLOCK GROUPS
-    // Group p shifts on scan_clkp. The groups hold nearly equal register counts:
-    // 0 has sequencers 0 and 4 and the register node's core side, 1 has
-    // sequencers 1 and 5 and the node's ring side, 2 has sequencers 2 and 6, the
+    // Group p shifts on scan_clkp, and top chain k passes this level's group
+    // k/2 and then chain k of every tile, so the groups are sized against the
+    // tile's: the tile's group 1 is its largest, so the register node's ring
+    // side goes to group 3. 0 has sequencers 0 and 4 and the register node's
+    // core side, 1 has sequencers 1 and 5, 2 has sequencers 2 and 6, the
     // distribution of columns 0 and 2 and the ring master, and 3 has sequencers
-    // 3 and 7 and the distribution of columns 1 and 3.
+    // 3 and 7, the distribution of columns 1 and 3 and the node's ring side.
     wire [3:0] core_clock;
-    wire       ring_clock1;
+    wire       ring_clock3;
     wire       ring_clock2;
 
     ppg_clock_mux u_core_clock_mux0 (
@@ -81,13 +83,13 @@ module ppg_top (
         .clk_out      (core_clock[3])
     );
 
-    // Only groups 1 and 2 hold ring_clk registers (the register node's ring side
-    // and the ring master), so only they have a ring_clk mux.
-    ppg_clock_mux u_ring_clock_mux1 (
+    // Only groups 2 and 3 hold ring_clk registers (the ring master and the
+    // register node's ring side), so only they have a ring_clk mux.
+    ppg_clock_mux u_ring_clock_mux3 (
         .func_clk     (ring_clk),
-        .shift_clk    (scan_clk1),
+        .shift_clk    (scan_clk3),
         .select_shift (scan_en),
-        .clk_out      (ring_clock1)
+        .clk_out      (ring_clock3)
     );
 
     ppg_clock_mux u_ring_clock_mux2 (
@@ -172,7 +174,7 @@ module ppg_top (
 
     ppg_top_regs u_top_regs (
         .clk             (core_clock[0]),
-        .ring_clk        (ring_clock1),
+        .ring_clk        (ring_clock3),
         .rst_n           (column_rst_n[0]),
         .ring_rst_n      (ring_rst_n),
         .ring_in_data    (lane_ring_data[4]),

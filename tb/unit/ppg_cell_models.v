@@ -1,4 +1,4 @@
-// Behavioural models of the two kit cells behind the clock gate and lockup wrappers, for simulation.
+// Behavioural models of the kit cells behind the clock wrappers, for simulation.
 module ICGx1_ASAP7_75t_R (
     output wire GCLK,
     input  wire ENA,
@@ -30,5 +30,26 @@ module DLLx1_ASAP7_75t_R (
             Q = D;
         end
     end
+
+endmodule
+
+module INVx1_ASAP7_75t_R (
+    output wire Y,
+    input  wire A
+);
+
+    assign Y = ~A;
+
+endmodule
+
+module AO22x1_ASAP7_75t_R (
+    output wire Y,
+    input  wire A1,
+    input  wire A2,
+    input  wire B1,
+    input  wire B2
+);
+
+    assign Y = (A1 & A2) | (B1 & B2);
 
 endmodule
