@@ -51,8 +51,11 @@ four cycles later. Groups are numbered in the order received after a start.
 0, 0                          idle
 ============================= ==================================================
 
-A group that arrives with no grant outstanding is dropped and sets
-STATUS.overrun. While ``rst_n`` is asserted, and in idle, the tile ignores the
+The tile acts on a command two cycles after it is on the port, so a credit in
+the command's cycle or the two cycles after it still belongs to the old stream
+and the sequencer ignores it. The first grant of the new stream comes later.
+Only the group that arrives exactly four cycles after a credit is taken; any
+other group while the lane runs is dropped and sets STATUS.overrun. While ``rst_n`` is asserted, and in idle, the tile ignores the
 port and ``sym_credit`` is low. A start in the same cycle as a slip decision
 wins: the slip is discarded with the rest of the stream state.
 
