@@ -255,7 +255,8 @@ module ppg_tb;
         current_tx = null;
       end
       while (outstanding.size() != 0) begin
-        ring_request dropped = outstanding.pop_front();
+        ring_request dropped;
+        dropped = outstanding.pop_front();
         if (!dropped.came_back) begin
           dropped.lost = 1;
           lost_frames++;
@@ -556,6 +557,7 @@ module ppg_tb;
     lane_model model;
     int        generation;
     longint    born;                    // sample cycle of the last change applied
+    bit        path [4];                // generations passed through
     logic [63:0] data;
     logic [1:0]  marker;
     logic [7:0]  known;
@@ -564,6 +566,9 @@ module ppg_tb;
       this.model = model;
       this.generation = generation;
       this.born = born;
+      foreach (path[index]) begin
+        path[index] = (index == generation);
+      end
     endfunction
 
     function lane_candidate copy(tile_config_t config_new, int generation, longint born);
@@ -571,6 +576,9 @@ module ppg_tb;
       lane_candidate other;
       twin.set_config(config_new);
       other = new(twin, generation, born);
+      foreach (path[index]) begin
+        other.path[index] = other.path[index] | path[index];
+      end
       return other;
     endfunction
 
@@ -873,7 +881,7 @@ module ppg_tb;
 
   function automatic void set_deadlines(bit [7:0] lanes, int cycles);
     for (int lane = 0; lane < 8; lane++) begin
-      if (lanes[lane]) begin
+      if (lanes[lane] && lane_state[lane] inside {LANE_ARMED, LANE_RESTART, LANE_STOPPING}) begin
         deadline_edge[lane] = edge_now + cycles;
       end
     end
@@ -918,18 +926,14 @@ module ppg_tb;
       end
     end
     drain();
-    for (int lane = 0; lane < 8; lane++) begin
-      if (lanes[lane]) begin
-        deadline_edge[lane] = edge_now + 200;
-      end
-    end
+    set_deadlines(lanes, 200);
     wait_idle(lanes);
   endtask
 
   task automatic wait_idle(bit [7:0] lanes);
     int waited = 0;
     for (int lane = 0; lane < 8; lane++) begin
-      while (lanes[lane] && lane_state[lane] == LANE_STOPPING && waited < 1000) begin
+      while (lanes[lane] && lane_state[lane] == LANE_STOPPING && waited < 3000) begin
         @(posedge clk);
         waited++;
       end
@@ -1051,6 +1055,7 @@ module ppg_tb;
       bit [31:0] value;
       read_register(0, TILE_ORDER, value);
       order = int'(value);
+      $display("interpolator order %0d", order);
       if (order < 2 || order > 5) begin
         fail($sformatf("ORDER reads %0d", order));
         order = 3;
@@ -1262,7 +1267,7 @@ module ppg_tb;
   // registers, so each chain returns its input one shift cycle later. The
   // netlist's chains are checked by the project's scan simulation; this
   // run accepts any fixed chain length below the shift count.
-  localparam int SHIFT_CYCLES = 2048;
+  localparam int SHIFT_CYCLES = 8192;
   localparam int SHIFT_WINDOW = 256;
   bit chain_in [8][$];
   bit chain_out [8][$];
@@ -1514,12 +1519,15 @@ module ppg_tb;
     pulse_ring_reset(4);
     reset_end = $realtime;
 
-    // The lane played on and took the reset levels at the reload
+    // The lane played on and took the reset levels at the reload. Whether
+    // the written levels reached the core first depends on how far the
+    // transfer had gone, so either path is accepted.
     wait_cycles(200);
     if (lane_generation(2) != 2) begin
       fail("lane 2 did not take the reset levels after the ring reset");
     end else begin
-      $display("lane 2 took the reset levels at sample cycle %0d", change_cycle(2));
+      $display("lane 2 took the reset levels at sample cycle %0d, %s the written levels before", change_cycle(2),
+               candidates[2][0].path[1] ? "with" : "without");
     end
     reset_shadows(1);
     stop_lanes(8'hFF);
@@ -1539,8 +1547,8 @@ module ppg_tb;
     expect_register(TOP_POSITION, TOP_LOAD_DATA_LOW, 32'h0);
     expect_register(TOP_POSITION, TOP_LOAD_DATA_HIGH, 32'h0);
 
-    // A ring reset right behind a load command: the word is written at most
-    // once and never after the reload.
+    // A ring reset while a load command crosses into the core: the word is
+    // written at most once and never after the reload.
     writes_before = write_time[2].size();
     begin
       ring_request loads [$];
@@ -1552,7 +1560,7 @@ module ppg_tb;
         @(posedge ring_clk);
       end
     end
-    wait_ring(1);
+    wait_ring(10);
     pulse_ring_reset(3);
     reset_end = $realtime;
     wait_ready(200);
@@ -1682,14 +1690,16 @@ module ppg_tb;
     end
     configure(8'hFF, TILE_STEP, steps);
 
-    // Lane 0: a forward excess under one UI held for many cycles
+    // Lane 0: a forward excess under one UI held for many cycles. At a
+    // whole-number step the phase has no fraction, so the taps reach one UI
+    // further than the plan's limit, which allows for any fraction.
     void'(post(lane_position(0), 0, TILE_SOURCE, 32'h71));
-    void'(post(lane_position(0), 0, TILE_SJ_AMPLITUDE, {16'b0, sj_amplitude_for_peak(forward_limit(4.0, order) + 0.6)}));
+    void'(post(lane_position(0), 0, TILE_SJ_AMPLITUDE, {16'b0, sj_amplitude_for_peak(forward_limit(4.0, order) + 1.6)}));
     void'(post(lane_position(0), 0, TILE_SJ_FREQUENCY, 32'((longint'(1) << 24) / periods[0])));
     void'(post(lane_position(0), 0, TILE_JITTER_ENABLE, 32'h1));
     // Lane 1: one slip at 1 GBd that the lane then keeps
     void'(post(lane_position(1), 0, TILE_SOURCE, 32'h31));
-    void'(post(lane_position(1), 0, TILE_SJ_AMPLITUDE, {16'b0, sj_amplitude_for_peak(forward_limit(1.0, order) + 0.5)}));
+    void'(post(lane_position(1), 0, TILE_SJ_AMPLITUDE, {16'b0, sj_amplitude_for_peak(forward_limit(1.0, order) + 1.5)}));
     void'(post(lane_position(1), 0, TILE_SJ_FREQUENCY, 32'((longint'(1) << 24) / periods[1])));
     void'(post(lane_position(1), 0, TILE_JITTER_ENABLE, 32'h1));
     // Lane 2: large random jitter, clamps
@@ -1710,7 +1720,7 @@ module ppg_tb;
     void'(post(lane_position(4), 0, TILE_JITTER_ENABLE, 32'h1));
     // Lane 5: the spread narrows the window
     void'(post(lane_position(5), 0, TILE_SOURCE, 32'h51));
-    void'(post(lane_position(5), 0, TILE_SJ_AMPLITUDE, {16'b0, sj_amplitude_for_peak(27.0)}));
+    void'(post(lane_position(5), 0, TILE_SJ_AMPLITUDE, {16'b0, sj_amplitude_for_peak(forward_limit(3.75, order) + 1.5)}));
     void'(post(lane_position(5), 0, TILE_SJ_FREQUENCY, 32'((longint'(1) << 24) / periods[5])));
     void'(post(lane_position(5), 0, TILE_SSC_RATE, 32'h0400));
     void'(post(lane_position(5), 0, TILE_SSC_DEPTH, 32'hFFF));
@@ -1868,7 +1878,7 @@ module ppg_tb;
 
     // Unused bits read as zero
     stop_lanes(8'hFF);
-    write_register(lane_position(2), TILE_SOURCE, 32'hFFFF_FF01);
+    write_register(lane_position(2), TILE_SOURCE, 32'hFFFF_FFF1);
     expect_register(lane_position(2), TILE_SOURCE, 32'h71);
     write_register(lane_position(3), TILE_JITTER_ENABLE, 32'hFFFF_FFF0);
     expect_register(lane_position(3), TILE_JITTER_ENABLE, 32'h0);

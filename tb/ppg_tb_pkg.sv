@@ -235,9 +235,9 @@ package ppg_tb_pkg;
   endfunction
 
   // Sinusoidal jitter amplitude register for a peak displacement in UI;
-  // the largest table entry is 4094.
+  // the largest table entry is 4095.
   function automatic bit [15:0] sj_amplitude_for_peak(real peak_ui);
-    return 16'($rtoi(peak_ui * 64.0 * 65536.0 / 4094.0));
+    return 16'($rtoi(peak_ui * 64.0 * 65536.0 / 4095.0));
   endfunction
 
 endpackage
