@@ -15,6 +15,7 @@ module fakeram_256x64 (
     // the wrong word cannot pass for the loaded one.
     initial begin
         lane = ppg_tb_pkg::lane_of_path($sformatf("%m"));
+        ppg_tb_pkg::sram_instances++;
         if (lane < 0) begin
             ppg_tb_pkg::unknown_instances++;
         end

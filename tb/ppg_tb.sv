@@ -104,6 +104,7 @@ module ppg_tb;
   bit    run_over = 0;
   real   watchdog_ns = 100000.0;
   int    order = 3;
+  int    candidate_limit_hits = 0;
 
   function automatic void fail(string message);
     error_count++;
@@ -117,6 +118,9 @@ module ppg_tb;
       return;
     end
     run_over = 1;
+    if (candidate_limit_hits != 0) begin
+      fail($sformatf("%0d candidate models were not made for want of room", candidate_limit_hits));
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -244,14 +248,26 @@ module ppg_tb;
   ring_request current_tx;
   int          tx_index = 0;
   int          tx_gap_percent = 0;
-  bit          tx_hold = 0;
-  int          lost_frames = 0;
 
-  always @(posedge ring_clk) begin : host_sender
-    if (!ring_rst_n) begin
+  // The handshake is sampled at the rising edge, as the master sees it, and
+  // the next byte is driven at the falling edge, so a clock that reaches
+  // the master's registers later in the same time step cannot see it early.
+  bit      edge_in_reset = 1;
+  bit      edge_taken = 0;
+  bit      edge_ready = 0;
+  realtime edge_time = 0.0;
+
+  always @(posedge ring_clk) begin : host_handshake
+    edge_in_reset = !ring_rst_n;
+    edge_taken = ring_rst_n && host_in_valid && host_in_ready;
+    edge_ready = host_in_ready;
+    edge_time = $realtime;
+  end
+
+  always @(negedge ring_clk) begin : host_sender
+    if (edge_in_reset) begin
       if (current_tx != null && tx_index > 0) begin
         current_tx.lost = 1;
-        lost_frames++;
         current_tx = null;
       end
       while (outstanding.size() != 0) begin
@@ -259,39 +275,41 @@ module ppg_tb;
         dropped = outstanding.pop_front();
         if (!dropped.came_back) begin
           dropped.lost = 1;
-          lost_frames++;
         end
       end
-    end else if (host_in_valid && host_in_ready && current_tx != null) begin
+    end else if (current_tx != null && tx_index != 0 && !edge_ready) begin
+      fail("ring: host_in_ready fell inside a frame");
+    end else if (edge_taken && current_tx != null) begin
       if (tx_index == 0) begin
-        current_tx.taken_time = $realtime;
+        current_tx.taken_time = edge_time;
         outstanding.push_back(current_tx);
       end
       tx_index++;
       if (tx_index == 7) begin
-        current_tx.last_byte_time = $realtime;
+        current_tx.last_byte_time = edge_time;
         current_tx = null;
       end
     end
-    if (current_tx == null && tx_queue.size() != 0 && !tx_hold) begin
+    if (current_tx == null && tx_queue.size() != 0) begin
       current_tx = tx_queue.pop_front();
       tx_index = 0;
     end
     if (current_tx != null && !(tx_index != 0 && $urandom_range(99) < tx_gap_percent)) begin
-      host_in_valid <= 1;
-      host_in_frame <= (tx_index == 0);
-      host_in_data <= current_tx.sent[tx_index];
+      host_in_valid = 1;
+      host_in_frame = (tx_index == 0);
+      host_in_data = current_tx.sent[tx_index];
     end else begin
-      host_in_valid <= 0;
-      host_in_frame <= 0;
-      host_in_data <= '0;
+      host_in_valid = 0;
+      host_in_frame = 0;
+      host_in_data = '0;
     end
   end
 
   // HOST PORT RECEIVER
-  frame_t rx_bytes;
-  int     rx_count = 0;
-  int     ring_reset_cycles = 0;
+  frame_t  rx_bytes;
+  int      rx_count = 0;
+  int      ring_reset_cycles = 0;
+  realtime rx_first_time = 0.0;
 
   function automatic void take_response(frame_t bytes);
     ring_request request;
@@ -304,6 +322,12 @@ module ppg_tb;
     request.returned = bytes;
     request.came_back = 1;
     request.return_time = $realtime;
+    request.first_return_time = rx_first_time;
+    // Master, nine nodes and master again: one ring cycle each
+    if (request.taken_time != 0.0 && $rtoi((rx_first_time - request.taken_time) / ring_period + 0.5) != 11) begin
+      fail($sformatf("ring: %s took %0.1f ring cycles from host_in to host_out", request.describe(),
+                     (rx_first_time - request.taken_time) / ring_period));
+    end
     if (request.position <= TOP_POSITION || request.position == 15) begin
       hop = 4'd15;
     end else begin
@@ -345,6 +369,9 @@ module ppg_tb;
           rx_count = 0;
         end else if (rx_count == 0) begin
           fail("ring: a returning byte without a frame start");
+        end
+        if (host_out_frame) begin
+          rx_first_time = $realtime;
         end
         if (host_out_frame || rx_count != 0) begin
           rx_bytes[rx_count] = host_out_data;
@@ -558,6 +585,8 @@ module ppg_tb;
     int        generation;
     longint    born;                    // sample cycle of the last change applied
     bit        path [4];                // generations passed through
+    int        grace;                   // cycles that may mix old and new values
+    int        mixed;                   // cycles that did
     logic [63:0] data;
     logic [1:0]  marker;
     logic [7:0]  known;
@@ -569,6 +598,8 @@ module ppg_tb;
       foreach (path[index]) begin
         path[index] = (index == generation);
       end
+      grace = 0;
+      mixed = 0;
     endfunction
 
     function lane_candidate copy(tile_config_t config_new, int generation, longint born);
@@ -576,6 +607,8 @@ module ppg_tb;
       lane_candidate other;
       twin.set_config(config_new);
       other = new(twin, generation, born);
+      other.grace = 2;
+      other.mixed = mixed;
       foreach (path[index]) begin
         other.path[index] = other.path[index] | path[index];
       end
@@ -611,7 +644,6 @@ module ppg_tb;
   longint        spawn_until [8];
   longint        sample_index [8];
   longint        first_marker_edge [8];
-  realtime       first_marker_time [8];
   longint        deadline_edge [8];
   longint        checked [8];
   int            slip_markers [8];
@@ -621,14 +653,11 @@ module ppg_tb;
   bit            old_stream_over [8];
   int            model_slips [8][$];
   bit            model_clamp [8][$];
-  longint        trigger_cycles [8][$];
-  longint        slip_cycles [8][$];
-  int            candidate_limit_hits = 0;
 
   function automatic string show_expected(lane_candidate candidate);
     string text = "";
     for (int sample = 7; sample >= 0; sample--) begin
-      text = {text, candidate.known[sample] ? $sformatf("%02h", candidate.data[8 * sample +: 8]) : "..", ""};
+      text = {text, candidate.known[sample] ? $sformatf("%02h", candidate.data[8 * sample +: 8]) : ".."};
     end
     return $sformatf("%s marker %b", text, candidate.marker);
   endfunction
@@ -655,10 +684,19 @@ module ppg_tb;
     if (edge_now <= spawn_until[lane]) begin
       spawn(lane);
     end
+    // The one or two sample cycles in flight at a configuration change may
+    // mix old and new values, so a candidate is not judged on them.
     foreach (candidates[lane][index]) begin
-      candidates[lane][index].advance();
-      if (candidates[lane][index].agrees(seen, seen_marker)) begin
-        kept.push_back(candidates[lane][index]);
+      lane_candidate candidate = candidates[lane][index];
+      candidate.advance();
+      if (candidate.agrees(seen, seen_marker)) begin
+        kept.push_back(candidate);
+      end else if (candidate.grace > 0) begin
+        kept.push_back(candidate);
+        candidate.mixed++;
+      end
+      if (candidate.grace > 0) begin
+        candidate.grace--;
       end
     end
     if (kept.size() == 0) begin
@@ -671,14 +709,12 @@ module ppg_tb;
     model_clamp[lane].push_back(candidates[lane][0].model.clamp_seen());
     if (seen_marker[0]) begin
       trigger_markers[lane]++;
-      trigger_cycles[lane].push_back(sample_index[lane]);
     end
     if (seen_marker == 2'b11) begin
       both_markers[lane]++;
     end
     if (seen_marker[1]) begin
       slip_markers[lane]++;
-      slip_cycles[lane].push_back(sample_index[lane]);
     end
     sample_index[lane]++;
     checked[lane]++;
@@ -687,7 +723,6 @@ module ppg_tb;
   function automatic void begin_stream(int lane);
     lane_state[lane] = LANE_PLAYING;
     first_marker_edge[lane] = edge_now;
-    first_marker_time[lane] = $realtime;
     sample_index[lane] = 0;
     checked[lane] = 0;
     slip_markers[lane] = 0;
@@ -695,8 +730,6 @@ module ppg_tb;
     both_markers[lane] = 0;
     model_slips[lane].delete();
     model_clamp[lane].delete();
-    trigger_cycles[lane].delete();
-    slip_cycles[lane].delete();
     deadline_edge[lane] = 0;
   endfunction
 
@@ -859,8 +892,19 @@ module ppg_tb;
     return lowest;
   endfunction
 
+  // The surviving candidate that needed the fewest mixed cycles
+  function automatic lane_candidate best_candidate(int lane);
+    lane_candidate best = candidates[lane][0];
+    foreach (candidates[lane][index]) begin
+      if (candidates[lane][index].mixed < best.mixed) begin
+        best = candidates[lane][index];
+      end
+    end
+    return best;
+  endfunction
+
   function automatic longint change_cycle(int lane);
-    return candidates[lane][0].born;
+    return best_candidate(lane).born;
   endfunction
 
   task automatic start_lanes(bit [7:0] lanes, bit wait_reply = 1, bit allow_unloaded = 0);
@@ -1051,6 +1095,9 @@ module ppg_tb;
       end
     join
     wait_ready(200);
+    if (sram_instances != 8 || unknown_instances != 0) begin
+      fail($sformatf("%0d SRAM models, %0d of them outside a lane", sram_instances, unknown_instances));
+    end
     begin
       bit [31:0] value;
       read_register(0, TILE_ORDER, value);
@@ -1249,6 +1296,17 @@ module ppg_tb;
     end
     expect_register(TOP_POSITION, TOP_STATUS, 32'h00, 32'hFF);
 
+    // A restart while the lanes play leaves no stray group behind
+    start_lanes(8'hFF);
+    wait_playing(8'hFF);
+    wait_cycles(100);
+    start_lanes(8'hFF);
+    wait_playing(8'hFF);
+    check_same_start(8'hFF);
+    wait_cycles(300);
+    check_all_snapshots(8'hFF);
+    stop_lanes(8'hFF);
+
     begin
       int highest = -1000;
       int lowest = 1000;
@@ -1377,7 +1435,6 @@ module ppg_tb;
     ring_request first_access;
     realtime     reset_start;
     realtime     reset_end;
-    int          reads_before;
     int          writes_before;
     watchdog_ns = 60000.0;
     bring_up(10.0);
@@ -1401,7 +1458,6 @@ module ppg_tb;
     // A load completes just before the reset; neither it nor the start may
     // be replayed after it.
     load_pattern(0, symbols, 1);
-    reads_before = read_time[0].size();
 
     // Two frames on the ring when the core reset starts: a step write that
     // reaches lane 4 in reset (refused) and a read of its ORDER (answered).
@@ -1526,8 +1582,8 @@ module ppg_tb;
     if (lane_generation(2) != 2) begin
       fail("lane 2 did not take the reset levels after the ring reset");
     end else begin
-      $display("lane 2 took the reset levels at sample cycle %0d, %s the written levels before", change_cycle(2),
-               candidates[2][0].path[1] ? "with" : "without");
+      $display("lane 2 took the reset levels at sample cycle %0d, %s the written levels before, %0d mixed cycles",
+               change_cycle(2), best_candidate(2).path[1] ? "with" : "without", best_candidate(2).mixed);
     end
     reset_shadows(1);
     stop_lanes(8'hFF);
@@ -1657,7 +1713,8 @@ module ppg_tb;
         delay = change - now;
         phase = ((change - 1) * frequencies[lane]) & 24'hFF_FFFF;
         displacement = real'((longint'(sine_of_phase(int'(phase))) * amplitudes[lane]) >>> 6) / 65536.0;
-        $display("lane %0d: sinusoid off from sample cycle %0d, last displacement %0.2f UI", lane, change, displacement);
+        $display("lane %0d: sinusoid off from sample cycle %0d, last displacement %0.2f UI, %0d mixed cycles", lane, change,
+                 displacement, best_candidate(lane).mixed);
         if (displacement < 0.8 * peaks[lane] && displacement > -0.8 * peaks[lane]) begin
           fail($sformatf("lane %0d: the sinusoid was switched off at %0.2f UI, not near its peak", lane, displacement));
         end
@@ -1819,6 +1876,8 @@ module ppg_tb;
     ring_request request;
     watchdog_ns = 40000.0;
     bring_up(2.63);
+    // Bytes of a frame may come with gaps between them
+    tx_gap_percent = 25;
     foreach (steps[lane]) begin
       steps[lane] = {5'b0, step_of(rates[lane])};
       sources[lane] = {25'b0, 3'(lane), 3'b0, 1'b1};
@@ -1876,8 +1935,12 @@ module ppg_tb;
     check_same_start(8'hFF);
     wait_cycles(300);
 
+    // A stop reaches only the enabled lanes
+    stop_lanes(8'h0F);
+    wait_cycles(150);
+    stop_lanes(8'hF0);
+
     // Unused bits read as zero
-    stop_lanes(8'hFF);
     write_register(lane_position(2), TILE_SOURCE, 32'hFFFF_FFF1);
     expect_register(lane_position(2), TILE_SOURCE, 32'h71);
     write_register(lane_position(3), TILE_JITTER_ENABLE, 32'hFFFF_FFF0);
@@ -1962,7 +2025,8 @@ module ppg_tb;
     if (lane_generation(7) != 1) begin
       fail("lane 7: the enabled sources did not take effect");
     end else begin
-      $display("lane 7: sinusoidal and random jitter on from sample cycle %0d", change_cycle(7));
+      $display("lane 7: sinusoidal and random jitter on from sample cycle %0d, %0d mixed cycles", change_cycle(7),
+               best_candidate(7).mixed);
     end
     wait_cycles(1200);
     check_all_snapshots(8'hFF);

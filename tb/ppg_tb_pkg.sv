@@ -8,7 +8,8 @@ package ppg_tb_pkg;
   realtime     write_time [8][$];
   int          write_address [8][$];
   logic [63:0] write_data [8][$];
-  int          unknown_instances;
+  int          sram_instances = 0;
+  int          unknown_instances = 0;
 
   function automatic void clear_access_log();
     for (int lane = 0; lane < 8; lane++) begin
@@ -146,6 +147,7 @@ package ppg_tb_pkg;
     realtime  taken_time;               // byte 0 taken by the master
     realtime  last_byte_time;           // byte 6 taken by the master
     realtime  return_time;
+    realtime  first_return_time;        // byte 0 back on host_out
 
     function new(int position, bit read, bit [7:0] address, bit [31:0] data);
       this.position = position;
