@@ -49,7 +49,8 @@ set SIGNOFF_MODE func
 set chains_stitched 0
 read_sdc -read_dir /opt/signoff constraints/$top.sdc
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $out_dir/stages
 report_results -power > $out_dir/synth_results.txt
 report_power > $out_dir/synth_power.txt
 report_cell_usage -flat > $out_dir/synth_cells.txt
