@@ -10,6 +10,8 @@
 #   make top-synth, top-floorplan, top-stitch, top-place    the same for the top
 #   make tile-power      power of the tile's netlist at SS and TT, default activity
 #   make ci-flow         the tile through placement, held to its constraints in every mode
+#   make ci              every check of a landing, from a clean build, with a summary
+#   make check-selftest  the floorplan check on its own test inputs, each planted fault failing
 #   make clean           removes build/ppg_tile and build/ppg_top
 #
 # A stage reruns when the content of one of its inputs or its command changes,
@@ -57,7 +59,7 @@ tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-stitch: $(TILE)/stitch.odb
 tile-place: $(TILE)/place.odb $(foreach mode,$(MODES),$(TILE)/place_$(mode).summary.txt) $(TILE)/place.png
-tile-abstract: $(TILE)/ppg_tile.lef
+tile-abstract: $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_SS.lib $(TILE)/ppg_tile_TT.lib $(TILE)/ppg_tile_FF.lib
 
 $(TILE)/synth.sum: $(RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
 	$(call stamp,$(SYNTH_RUN) ppg_tile $(THREADS))
@@ -108,6 +110,31 @@ $(TILE)/ppg_tile.sum: $(TILE)/place.odb flow/tile/abstract.tcl $(FLOW_COMMON) co
 
 $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_SS.lib &: $(TILE)/ppg_tile.sum
 	$(call layout,$(TILE),ppg_tile,flow/tile/abstract.tcl,$(TILE)/abstract.log)
+
+# Typical and fast timing models beside the slow one, each corner in a
+# session of its own
+$(TILE)/models.sum: $(TILE)/place.odb scripts/timing_model.tcl $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
+	$(call stamp,$(PNR_RUN) scripts/timing_model.tcl TT FF)
+
+$(TILE)/ppg_tile_TT.lib $(TILE)/ppg_tile_FF.lib &: $(TILE)/models.sum
+	@for corner in TT FF; do \
+	    echo "timing model: ppg_tile at $$corner"; \
+	    CORNER=$$corner DESIGN=ppg_tile OUT=$(TILE) $(PNR_RUN) scripts/timing_model.tcl > $(TILE)/model_$$corner.log 2>&1 \
+	        || { tail -20 $(TILE)/model_$$corner.log; exit 1; }; \
+	done
+
+# Netlist of the placement, for the equivalence check
+$(TILE)/netlist.sum: $(TILE)/place.odb scripts/write_netlist.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(PNR_RUN) scripts/write_netlist.tcl)
+
+$(TILE)/place.v: $(TILE)/netlist.sum
+	$(call layout,$(TILE),ppg_tile,scripts/write_netlist.tcl,$(TILE)/netlist.log)
+
+$(TILE)/equiv.sum: $(TILE)/place.v $(TILE)/synth.v $(RTL) $(EQUIV_JOB) tools/tools.mk flow/kit.tcl FORCE
+	$(call stamp,$(EQUIV) ppg_tile $(THREADS) $(EQUIV_WALL_S))
+
+$(TILE)/equiv/verdict.txt: $(TILE)/equiv.sum
+	$(call equiv_check,$(TILE),ppg_tile)
 
 tile-power: $(TILE)/synth_power_ss.txt $(TILE)/synth_power_tt.txt
 
@@ -200,6 +227,84 @@ ci-flow: $(TILE)/place.odb
 	    fi; \
 	done; \
 	exit $$status
+
+# CHECKS OF A LANDING
+# make ci runs these steps in order and stops at the first that fails. The
+# sign-off checks are the words of CI_SIGNOFF_CHECKS: once the testbench
+# passes, mutants joins them by adding the one word mutants to the list.
+SIGNOFF := signoff
+CI_SIGNOFF_CHECKS := lock design bench
+CI_STEPS := ci-signoff-tile ci-signoff-top ci-flow ci-equiv ci-top-flow ci-early-tile ci-early-top \
+            ci-floorplan check-selftest
+.PHONY: ci $(CI_STEPS) check-floorplan
+
+empty :=
+comma := ,
+space := $(empty) $(empty)
+
+# $(call signoff_run,CONFIG,OUT,OPTIONS): a sign-off run; FAIL and ERROR fail
+# the step, and so does a run that prints no verdict
+define signoff_run
+	@mkdir -p $(dir $(2))
+	$(SIGNOFF) run $(1) $(3) -j $(THREADS) --out $(2) 2>&1 | tee $(2).log
+	@verdict=$$(grep '^SIGNOFF ' $(2).log | tail -1); \
+	case "$$verdict" in \
+	    "SIGNOFF PASS"*|"SIGNOFF OPEN"*|"SIGNOFF PARTIAL"*) ;; \
+	    *) echo "sign-off $(1): $${verdict:-no verdict}"; exit 1 ;; \
+	esac
+endef
+
+ci-signoff-tile:
+	$(call signoff_run,signoff/ppg_tile.toml,build/signoff/ci_tile,--only $(subst $(space),$(comma),$(CI_SIGNOFF_CHECKS)))
+
+ci-signoff-top:
+	$(call signoff_run,signoff/ppg_top.toml,build/signoff/ci_top,--only $(subst $(space),$(comma),$(CI_SIGNOFF_CHECKS)))
+
+ci-equiv: $(TILE)/equiv/verdict.txt
+
+ci-top-flow: $(TOP)/place.odb
+
+ci-early-tile: $(TILE)/place.odb
+	$(call signoff_run,signoff/ppg_tile.toml,build/signoff/ci_tile_early,--early $(TILE)/place.def)
+
+ci-early-top: $(TOP)/place.odb $(TILE)/ppg_tile_SS.lib $(TILE)/ppg_tile_TT.lib $(TILE)/ppg_tile_FF.lib
+	$(call signoff_run,signoff/ppg_top.toml,build/signoff/ci_top_early,--early $(TOP)/place.def)
+
+# Floorplan and scan targets of both placed levels, against the flow's own settings
+check-floorplan ci-floorplan: $(TILE)/place.odb $(TOP)/place.odb $(TILE)/ppg_tile.lef
+	@status=0; \
+	python3 scripts/check_floorplan.py tile $(TILE)/place.def --flow flow/tile \
+	    --chains $(TILE)/chains_traced.txt || status=1; \
+	python3 scripts/check_floorplan.py top $(TOP)/place.def --flow flow/top --lef $(TILE)/ppg_tile.lef \
+	    || status=1; \
+	exit $$status
+
+check-selftest:
+	bash scripts/check_selftest.sh
+
+# A fresh build for the flow's steps, then each step with its time; the last
+# line is the count that CI judges.
+ci:
+	@rm -rf $(TILE) $(TOP) build/check_selftest
+	@passed=0; failed=0; summary=""; count=0; \
+	for step in $(CI_STEPS); do \
+	    count=$$((count + 1)); \
+	    echo "=== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); \
+	    else result=FAIL; failed=$$((failed + 1)); fi; \
+	    summary="$$summary$$(printf '%-16s %-4s %5d s' $$step $$result $$(($$(date +%s) - start)))\n"; \
+	    if [ $$result = FAIL ]; then break; fi; \
+	done; \
+	index=0; \
+	for step in $(CI_STEPS); do \
+	    index=$$((index + 1)); \
+	    if [ $$index -gt $$count ]; then summary="$$summary$$(printf '%-16s not run' $$step)\n"; fi; \
+	done; \
+	echo "=== summary"; \
+	printf "$$summary"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(TILE) $(TOP)
