@@ -285,6 +285,7 @@ module ppg_ring_node #(
         .clearing         (),
         .loaded_ring      (loaded_ring),
         .hold_acknowledge (1'b0),
+        .load_next        (),
         .load             (),
         .core_copy        (core_copy)
     );
