@@ -1,4 +1,4 @@
-// Frame driver, forwarding monitor and reset bookkeeping shared by the node testbenches.
+// Frame driver, forwarding monitor and reset bookkeeping used by the node testbenches.
 // The including module declares the clocks, resets, ring ports and the periods CLK_PS and RING_PS.
 
 localparam int NOT_READY = 0;
