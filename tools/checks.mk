@@ -1,0 +1,16 @@
+# Tools of the project's own checks (scripts/checks.mk) and how they are called.
+
+CHECK_THREADS := 3
+
+# SIMULATION
+# $(call check_sim,FILE_LIST,TOP): four-state simulation with the kit's cell
+# models, their timing left out
+check_sim = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(CHECK_THREADS)
+
+# LAYOUT DATABASES
+# Netlists written from DEF, and timing of a database after the clock tree
+CHECK_PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(CHECK_THREADS)
+
+# The router names the buffers of its hold repair hold1, hold2 and so on
+# (repair_timing -hold on the tile's placement inserted hold1539 to hold1547).
+HOLD_BUFFER_PREFIX := hold
