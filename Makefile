@@ -308,3 +308,4 @@ ci:
 
 clean:
 	rm -rf $(TILE) $(TOP)
+include scripts/checks.mk

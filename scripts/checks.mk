@@ -1,0 +1,269 @@
+include tools/checks.mk
+
+.PHONY: checks check-scan check-scan-tile check-scan-top check-xprop check-xprop-tile check-xprop-top \
+        check-cells check-cells-tile check-cells-top check-clock check-clock-tile check-clock-top \
+        check-cases check-cases-scan check-cases-xprop check-cases-layout check-cases-run check-case-scan-good
+
+CHECKS := build/checks
+CHECK_STAGE ?= place
+CHECK_CLOCK_STAGE ?= $(CHECK_STAGE)
+CHECK_CORNERS ?= SS FF
+CHECK_TIMEOUT ?= 900
+CHECK_RUN := scripts/check_run.sh
+PYTHON ?= python3
+
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_MODELS := $(KIT)/verilog/stdcell
+KIT_CELL_LEFS := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_SRAM_LEF := $(KIT)/lef/fakeram_256x64.lef
+
+checks: check-scan check-xprop check-cells check-clock
+
+# CELL MODELS
+# The kit models its RVT cells only. The LVT and SLVT cells behave alike, so
+# copies under their names stand in for them.
+RVT_MODELS := $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v)
+CELL_MODELS := $(RVT_MODELS) $(KIT_MODELS)/empty.v \
+    $(patsubst $(KIT_MODELS)/%.v,$(CHECKS)/cells/%_L.v,$(RVT_MODELS)) \
+    $(patsubst $(KIT_MODELS)/%.v,$(CHECKS)/cells/%_SL.v,$(RVT_MODELS))
+
+$(CHECKS)/cells/%_L.v: $(KIT_MODELS)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECKS)/cells/%_SL.v: $(KIT_MODELS)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# NETLISTS AND CHAINS OF THE LAYOUT
+# The flow's DEFs and chain files have no rule of their own, so one that is
+# missing stops make here. Its other products are only required: a check
+# never starts a stage of the flow.
+# $(call require,FILES): fails unless every file exists
+define require
+	@for file in $(1); do \
+	    test -f $$file || { echo "CHECK FAIL: no $$file; the flow's stage must be run first"; exit 1; }; \
+	done
+endef
+
+$(CHECKS)/ppg_tile/$(CHECK_STAGE).v: build/ppg_tile/$(CHECK_STAGE).def scripts/check_netlist.tcl
+	@mkdir -p $(@D)
+	DEF=$< NETLIST=$@ BLOCK_LEFS= $(CHECK_PNR_RUN) scripts/check_netlist.tcl > $(@:.v=.log) 2>&1 \
+	    || { tail -20 $(@:.v=.log); exit 1; }
+
+$(CHECKS)/ppg_top/$(CHECK_STAGE).v: build/ppg_top/$(CHECK_STAGE).def scripts/check_netlist.tcl
+	$(call require,build/ppg_tile/ppg_tile.lef)
+	@mkdir -p $(@D)
+	DEF=$< NETLIST=$@ BLOCK_LEFS="build/ppg_tile/ppg_tile.lef $(KIT_SRAM_LEF)" \
+	    $(CHECK_PNR_RUN) scripts/check_netlist.tcl > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
+
+$(CHECKS)/ppg_tile/chains.spec: build/ppg_tile/chains.txt scripts/scan_chains.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_chains.py tile $< $@ > /dev/null
+
+$(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec: build/ppg_top/chains.txt build/ppg_tile/chains.txt \
+        $(CHECKS)/ppg_top/$(CHECK_STAGE).v scripts/scan_chains.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_chains.py top build/ppg_top/chains.txt build/ppg_tile/chains.txt \
+	    $(CHECKS)/ppg_top/$(CHECK_STAGE).v $@ > /dev/null
+
+# SCAN SHIFT SIMULATION
+# Each level shifts random data through every chain, captures and unloads by
+# the test protocol, and then once more with scan_en raised while scan_clk1
+# and scan_clk2 are high, which must corrupt the unload of chains 2 to 5.
+SCAN_BENCH := tb/scan/ppg_scan_driver.sv
+
+# $(call scan_files,LIST,FILES): a file list for the simulator
+define scan_files
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' $(CELL_MODELS) $(2) > $(1)
+endef
+
+check-scan: check-scan-tile check-scan-top
+
+check-scan-tile: $(CELL_MODELS) $(CHECKS)/ppg_tile/$(CHECK_STAGE).v $(CHECKS)/ppg_tile/chains.spec \
+        $(SCAN_BENCH) tb/scan/ppg_scan_tile_tb.sv
+	$(call scan_files,$(CHECKS)/ppg_tile/scan.f,$(CHECKS)/ppg_tile/$(CHECK_STAGE).v $(SCAN_BENCH) tb/scan/ppg_scan_tile_tb.sv)
+	@echo "scan: ppg_tile netlist at $(CHECK_STAGE), by the protocol"
+	@$(CHECK_RUN) $(CHECKS)/ppg_tile/scan_$(CHECK_STAGE).log $(CHECK_TIMEOUT) \
+	    $(call check_sim,$(CHECKS)/ppg_tile/scan.f,ppg_scan_tile_tb) +chains=$(CHECKS)/ppg_tile/chains.spec
+	@echo "scan: ppg_tile netlist at $(CHECK_STAGE), scan_en changed with the clocks running"
+	@$(CHECK_RUN) --expect "failed chains: 2 3 4 5" $(CHECKS)/ppg_tile/scan_$(CHECK_STAGE)_unparked.log $(CHECK_TIMEOUT) \
+	    $(call check_sim,$(CHECKS)/ppg_tile/scan.f,ppg_scan_tile_tb) +chains=$(CHECKS)/ppg_tile/chains.spec +unparked
+
+check-scan-top: $(CELL_MODELS) $(CHECKS)/ppg_tile/$(CHECK_STAGE).v $(CHECKS)/ppg_top/$(CHECK_STAGE).v \
+        $(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec $(SCAN_BENCH) tb/scan/ppg_scan_top_tb.sv
+	$(call scan_files,$(CHECKS)/ppg_top/scan.f,$(CHECKS)/ppg_tile/$(CHECK_STAGE).v $(CHECKS)/ppg_top/$(CHECK_STAGE).v \
+	    tb/ppg_tb_pkg.sv tb/fakeram_256x64.v $(SCAN_BENCH) tb/scan/ppg_scan_top_tb.sv)
+	@echo "scan: ppg_top netlist at $(CHECK_STAGE) with the tile's, by the protocol"
+	@$(CHECK_RUN) $(CHECKS)/ppg_top/scan_$(CHECK_STAGE).log $(CHECK_TIMEOUT) \
+	    $(call check_sim,$(CHECKS)/ppg_top/scan.f,ppg_scan_top_tb) +chains=$(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec
+	@echo "scan: ppg_top netlist at $(CHECK_STAGE), scan_en changed with the clocks running"
+	@$(CHECK_RUN) --expect "failed chains: 2 3 4 5" $(CHECKS)/ppg_top/scan_$(CHECK_STAGE)_unparked.log $(CHECK_TIMEOUT) \
+	    $(call check_sim,$(CHECKS)/ppg_top/scan.f,ppg_scan_top_tb) \
+	    +chains=$(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec +unparked
+
+# FOUR-STATE RESET SIMULATION OF THE RTL
+XPROP_BENCH := tb/xprop/ppg_xprop_host.sv tb/xprop/ppg_xprop_watch.sv
+
+# $(call xprop_run,RTL_DIR,LEVEL,LOG[,EXPECT]): the level's RTL from X through reset
+define xprop_run
+	@mkdir -p $(dir $(3))
+	@printf '%s\n' $(RVT_MODELS) $(1)/*.v $(XPROP_BENCH) \
+	    $(if $(filter top,$(2)),tb/ppg_tb_pkg.sv tb/fakeram_256x64.v) tb/xprop/ppg_xprop_$(2)_tb.sv > $(3:.log=.f)
+	@$(CHECK_RUN) $(if $(4),--expect '$(4)') $(3) $(CHECK_TIMEOUT) \
+	    $(call check_sim,$(3:.log=.f),ppg_xprop_$(2)_tb)
+endef
+
+check-xprop: check-xprop-tile check-xprop-top
+
+check-xprop-tile: $(RVT_MODELS) $(wildcard rtl/*.v) $(XPROP_BENCH) tb/xprop/ppg_xprop_tile_tb.sv
+	@echo "four-state reset: ppg_tile RTL"
+	$(call xprop_run,rtl,tile,$(CHECKS)/xprop/tile.log)
+
+check-xprop-top: $(RVT_MODELS) $(wildcard rtl/*.v) $(XPROP_BENCH) tb/xprop/ppg_xprop_top_tb.sv
+	@echo "four-state reset: ppg_top RTL"
+	$(call xprop_run,rtl,top,$(CHECKS)/xprop/top.log)
+
+# CELL SHARES
+check-cells: check-cells-tile check-cells-top
+
+check-cells-tile: build/ppg_tile/$(CHECK_STAGE).def scripts/check_cells.py
+	@$(CHECK_RUN) $(CHECKS)/ppg_tile/cells_$(CHECK_STAGE).log 300 \
+	    $(PYTHON) scripts/check_cells.py --def $< --lef $(KIT_CELL_LEFS) --flow-dir flow/tile \
+	    --stage $(CHECK_STAGE) --hold-prefix $(HOLD_BUFFER_PREFIX) --tile
+
+check-cells-top: build/ppg_top/$(CHECK_STAGE).def scripts/check_cells.py
+	$(call require,build/ppg_tile/ppg_tile.lef)
+	@$(CHECK_RUN) $(CHECKS)/ppg_top/cells_$(CHECK_STAGE).log 300 \
+	    $(PYTHON) scripts/check_cells.py --def $< --lef $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) build/ppg_tile/ppg_tile.lef \
+	    --flow-dir flow/top --stage $(CHECK_STAGE) --hold-prefix $(HOLD_BUFFER_PREFIX)
+
+# CLOCK TREE
+# Insertion delay and skew in every mode and corner, from the router's
+# database of a stage after the clock tree.
+# $(call clock_run,DESIGN,DATABASE): every mode and corner, stopping at the first failure
+define clock_run
+	@for mode in func capture shift; do \
+	    for corner in $(CHECK_CORNERS); do \
+	        $(CHECK_RUN) $(CHECKS)/$(1)/clock_$(basename $(notdir $(2)))_$${mode}_$$corner.log $(CHECK_TIMEOUT) \
+	            env DESIGN=$(1) OUT=build/$(1) DB=$(2) MODE=$$mode CORNER=$$corner REPORT_DIR=$(CHECKS)/$(1) \
+	            $(CHECK_PNR_RUN) scripts/check_clock.tcl || exit 1; \
+	    done; \
+	done
+endef
+
+check-clock: check-clock-tile check-clock-top
+
+CHECK_CLOCK_DB_TILE ?= build/ppg_tile/$(CHECK_CLOCK_STAGE).odb
+CHECK_CLOCK_DB_TOP ?= build/ppg_top/$(CHECK_CLOCK_STAGE).odb
+
+check-clock-tile: scripts/check_clock.tcl
+	@echo "clock: ppg_tile, $(CHECK_CLOCK_DB_TILE)"
+	$(call clock_run,ppg_tile,$(CHECK_CLOCK_DB_TILE))
+
+check-clock-top: scripts/check_clock.tcl
+	@echo "clock: ppg_top, $(CHECK_CLOCK_DB_TOP)"
+	$(call clock_run,ppg_top,$(CHECK_CLOCK_DB_TOP))
+
+# BAD INPUTS
+# Small cases under tests/cases: each unpatched case passes, and each patch
+# plants one fault that the check must report in the words of the patch's
+# first line.
+CASES := $(CHECKS)/cases
+
+# $(call case_copy,FOLDER,PATCH,COPY): the case folder with the patch applied
+define case_copy
+	@rm -rf $(3) && mkdir -p $(3) && cp -r $(1)/. $(3)/
+	@patch -s -p1 -d $(3) < $(2) || { echo "CHECK FAIL: $(2) does not apply"; exit 1; }
+endef
+
+expect_of = $(shell sed -n 's/^expect: //p' $(1))
+
+check-cases: check-cases-scan check-cases-xprop check-cases-layout check-cases-run
+
+SCAN_CASE := tests/cases/scan
+
+# $(call scan_case_run,COPY,LEVEL,LOG[,EXPECT]): chains and scan simulation of a case folder
+define scan_case_run
+	@$(PYTHON) scripts/scan_chains.py tile $(1)/tile_chains.txt $(1)/tile.spec > /dev/null
+	$(if $(filter top,$(2)),@$(PYTHON) scripts/scan_chains.py top $(1)/top_chains.txt $(1)/tile_chains.txt \
+	    $(1)/top.v $(1)/top.spec > /dev/null)
+	$(call scan_files,$(1)/$(2).f,$(1)/tile.v $(if $(filter top,$(2)),$(1)/top.v) $(SCAN_BENCH) \
+	    tb/scan/ppg_scan_$(2)_tb.sv)
+	@$(CHECK_RUN) $(if $(4),--expect '$(4)') $(3) 300 $(call check_sim,$(1)/$(2).f,ppg_scan_$(2)_tb) \
+	    +chains=$(1)/$(2).spec $(5)
+endef
+
+check-case-scan-good: $(CELL_MODELS)
+	@echo "case: scan, tile and top as generated"
+	@rm -rf $(CASES)/scan/good && mkdir -p $(CASES)/scan/good && cp -r $(SCAN_CASE)/. $(CASES)/scan/good/
+	$(call scan_case_run,$(CASES)/scan/good,tile,$(CASES)/scan/good/tile.log)
+	$(call scan_case_run,$(CASES)/scan/good,top,$(CASES)/scan/good/top.log)
+
+check-cases-scan: check-case-scan-good
+	@echo "case: scan, clocks running at a scan_en change"
+	$(call scan_case_run,$(CASES)/scan/good,tile,$(CASES)/scan/good/unparked.log,failed chains: 2 3 4 5,+unparked)
+	@echo "case: scan, $(SCAN_CASE)/tile_extra_inverter.patch"
+	$(call case_copy,$(SCAN_CASE),$(SCAN_CASE)/tile_extra_inverter.patch,$(CASES)/scan/inverter)
+	$(call scan_case_run,$(CASES)/scan/inverter,tile,$(CASES)/scan/inverter/tile.log,$(call expect_of,$(SCAN_CASE)/tile_extra_inverter.patch))
+	@echo "case: scan, $(SCAN_CASE)/tile_long_chain.patch"
+	$(call case_copy,$(SCAN_CASE),$(SCAN_CASE)/tile_long_chain.patch,$(CASES)/scan/long)
+	$(call scan_case_run,$(CASES)/scan/long,tile,$(CASES)/scan/long/tile.log,$(call expect_of,$(SCAN_CASE)/tile_long_chain.patch))
+	@echo "case: scan, $(SCAN_CASE)/tile_no_capture.patch"
+	$(call case_copy,$(SCAN_CASE),$(SCAN_CASE)/tile_no_capture.patch,$(CASES)/scan/capture)
+	$(call scan_case_run,$(CASES)/scan/capture,tile,$(CASES)/scan/capture/tile.log,$(call expect_of,$(SCAN_CASE)/tile_no_capture.patch))
+	@echo "case: scan, $(SCAN_CASE)/tile_unread_line.patch"
+	$(call case_copy,$(SCAN_CASE),$(SCAN_CASE)/tile_unread_line.patch,$(CASES)/scan/unread)
+	@$(CHECK_RUN) --expect '$(call expect_of,$(SCAN_CASE)/tile_unread_line.patch)' $(CASES)/scan/unread/chains.log 60 \
+	    $(PYTHON) scripts/scan_chains.py tile $(CASES)/scan/unread/tile_chains.txt $(CASES)/scan/unread/tile.spec
+	@echo "case: scan, $(SCAN_CASE)/top_lane_order.patch"
+	$(call case_copy,$(SCAN_CASE),$(SCAN_CASE)/top_lane_order.patch,$(CASES)/scan/order)
+	@$(CHECK_RUN) --expect '$(call expect_of,$(SCAN_CASE)/top_lane_order.patch)' $(CASES)/scan/order/chains.log 60 \
+	    $(PYTHON) scripts/scan_chains.py top $(CASES)/scan/order/top_chains.txt $(CASES)/scan/order/tile_chains.txt \
+	    $(CASES)/scan/order/top.v $(CASES)/scan/order/top.spec
+
+check-cases-xprop: $(RVT_MODELS)
+	@echo "case: four-state reset, tests/cases/xprop/sine_without_reset.patch"
+	@rm -rf $(CASES)/xprop && mkdir -p $(CASES)/xprop && cp -r rtl $(CASES)/xprop/
+	@patch -s -p1 -d $(CASES)/xprop < tests/cases/xprop/sine_without_reset.patch \
+	    || { echo "CHECK FAIL: tests/cases/xprop/sine_without_reset.patch does not apply"; exit 1; }
+	$(call xprop_run,$(CASES)/xprop/rtl,tile,$(CASES)/xprop/tile.log,$(call expect_of,tests/cases/xprop/sine_without_reset.patch))
+
+LAYOUT_CASE := tests/cases/layout
+LAYOUT_PATCHES := $(sort $(wildcard $(LAYOUT_CASE)/*.patch))
+
+# $(call cells_case,COPY): the cell shares of a case folder
+cells_case = $(PYTHON) scripts/check_cells.py --def $(1)/tile.def --lef $(KIT_CELL_LEFS) --flow-dir $(1)/flow/tile \
+    --stage place --hold-prefix $(HOLD_BUFFER_PREFIX) --tile
+
+check-cases-layout:
+	@echo "case: cells, $(LAYOUT_CASE) as generated"
+	@$(CHECK_RUN) $(CASES)/layout/good.log 60 $(call cells_case,$(LAYOUT_CASE))
+	@for patch in $(LAYOUT_PATCHES); do \
+	    copy=$(CASES)/layout/$$(basename $$patch .patch); \
+	    echo "case: cells, $$patch"; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r $(LAYOUT_CASE)/. $$copy/; \
+	    patch -s -p1 -d $$copy < $$patch || { echo "CHECK FAIL: $$patch does not apply"; exit 1; }; \
+	    $(CHECK_RUN) --expect "$$(sed -n 's/^expect: //p' $$patch)" $$copy.log 60 \
+	        $(call cells_case,$$copy) || exit 1; \
+	done
+	@echo "case: clock, $(LAYOUT_CASE)/tile.def has no tree"
+	@$(CHECK_RUN) --expect "no clock tree yet" $(CASES)/layout/clock.log $(CHECK_TIMEOUT) \
+	    env DESIGN=ppg_tile OUT=build/ppg_tile DB=$(LAYOUT_CASE)/tile.def MODE=func CORNER=SS REPORT_DIR=$(CASES)/layout \
+	    $(CHECK_PNR_RUN) scripts/check_clock.tcl
+
+# A check that cannot run fails: a time limit, a simulator that is missing,
+# and a stage whose DEF is missing
+check-cases-run: $(RVT_MODELS)
+	@echo "case: time limit of 0.1 s on the top's four-state simulation"
+	@rm -rf $(CASES)/run && mkdir -p $(CASES)/run
+	@printf '%s\n' $(RVT_MODELS) $(wildcard rtl/*.v) $(XPROP_BENCH) tb/ppg_tb_pkg.sv tb/fakeram_256x64.v \
+	    tb/xprop/ppg_xprop_top_tb.sv > $(CASES)/run/top.f
+	@$(CHECK_RUN) --expect "time-out" $(CASES)/run/timeout.log 0.1 $(call check_sim,$(CASES)/run/top.f,ppg_xprop_top_tb)
+	@echo "case: no simulator"
+	@$(CHECK_RUN) --expect "exit status 127" $(CASES)/run/tool.log 120 \
+	    $(MAKE) --no-print-directory check-case-scan-good SIM=$(CASES)/run/no-simulator
+	@echo "case: no DEF of stage missing_stage"
+	@$(CHECK_RUN) --expect "No rule to make target 'build/ppg_tile/missing_stage.def'" $(CASES)/run/def.log 60 \
+	    $(MAKE) --no-print-directory check-cells-tile CHECK_STAGE=missing_stage
