@@ -236,7 +236,7 @@ SIGNOFF := signoff
 CI_SIGNOFF_CHECKS := lock design bench
 CI_STEPS := ci-signoff-tile ci-signoff-top ci-flow ci-equiv ci-top-flow ci-early-tile ci-early-top \
             ci-floorplan check-selftest
-.PHONY: ci $(CI_STEPS) check-floorplan
+.PHONY: ci $(CI_STEPS) check-floorplan ci-commands
 
 empty :=
 comma := ,
@@ -281,6 +281,10 @@ check-floorplan ci-floorplan: $(TILE)/place.odb $(TOP)/place.odb $(TILE)/ppg_til
 
 check-selftest:
 	bash scripts/check_selftest.sh
+
+# Commands that CI takes from the machine
+ci-commands:
+	@echo $(SYNTH) $(PNR) $(EQUIV) $(SIGNOFF)
 
 # A fresh build for the flow's steps, then each step with its time; the last
 # line is the count that CI judges.
