@@ -1,0 +1,144 @@
+CI checks and what they were seen to fail on
+============================================
+
+``make ci`` runs nine steps in order and stops at the first that fails. Its
+last line is ``N passed, M failed``. This record keeps, for every step, the
+bad input that was used to see it fail and the line that it printed, and the
+times of a run on a fresh clone.
+
+Steps
+-----
+
+================= ==================================================================
+Step              What it runs
+================= ==================================================================
+ci-signoff-tile   sign-off ``--only lock,design,bench`` of the tile
+ci-signoff-top    the same for the top
+ci-flow           the tile through placement from a clean build, held to its
+                  constraints in every mode
+ci-equiv          the placed, scan-stitched tile netlist against the RTL, scan held
+                  off and scan outputs removed on both sides
+ci-top-flow       the tile's abstract and the top through placement
+ci-early-tile     sign-off ``--early`` on the tile's placed DEF
+ci-early-top      sign-off ``--early`` on the top's placed DEF, with the tile's
+                  timing models at SS, TT and FF
+ci-floorplan      ``scripts/check_floorplan.py`` on both placed DEFs
+check-selftest    the floorplan check on the inputs in ``tests/cases/floorplan``
+================= ==================================================================
+
+The sign-off checks are the words of ``CI_SIGNOFF_CHECKS`` in the Makefile.
+Mutants join them once the testbench passes, by adding the word ``mutants``
+to that list. A sign-off verdict of FAIL or ERROR, or no verdict, fails the
+step; PARTIAL is what these runs give when all they ran passed.
+
+Seen to fail
+------------
+
+Each bad input was made in a scratch copy of the project, except where the
+failure is the project's own state, which is said.
+
+================= ============================================== ==========================================================
+Step              Bad input                                      Line printed
+================= ============================================== ==========================================================
+ci-signoff-tile   a fresh clone at f5490eb, before the ring      ``fail files: 3 named files do not exist:
+                  master and the crossings were committed        rtl/ppg_cdc_hold.v, rtl/ppg_cdc_snapshot.v,
+                  (the project's own state then)                 rtl/ppg_ring_port.v``
+ci-flow           the DAC output delays taken out of the         ``CHECK FAIL ppg_tile place func: check_setup in func
+                  tile's constraints (unconstrained endpoints)   mode``, its report listing the 66 DAC outputs
+ci-flow           ``set_false_path -to [get_pins                 ``CHECK FAIL: a constraint matches nothing in func
+                  u_no_such_unit/data_q_reg/D]`` added           mode``, after the timer's warning that the pin is not
+                                                                 found
+ci-flow           an SRAM macro placed half outside the          ``CHECK FAIL ppg_tile place func: macro u_planted_ram
+                  tile's die after placement                     lies outside the die``
+ci-flow           one cell's VDD pin disconnected after          ``CHECK FAIL ppg_tile place func: 1 unconnected supply
+                  placement                                      pins`` (``unconnected supply _0995_/VDD``)
+ci-equiv          one NAND2 of the netlist's copy turned into    ``equivalence: exit 1, only 0 passes`` (a difference
+                  an AND2 (``u_jitter/u_random/_1071_``)         was found)
+ci-equiv          the first job, without the synthesis stages    exit 2 (no answer) after 9 minutes
+                  as hints
+ci-early-tile     the tile's constraints as they stand           ``fail output_delay/func: scan_out[0], scan_out[1],
+                  (the project's own state)                      scan_out[2] and 5 more: [0, 0] ns as written at SS
+                                                                 (max above 0)``, the same in capture
+ci-early-top      the top before the tile had TT and FF          ``error run: corner TT: there is no file
+                  timing models (the project's own state then)   build/ppg_tile/ppg_tile_TT.lib``
+ci-floorplan      the tile's DEF with one register moved to      ``FAIL notch: instance
+                  (100, 50) um                                   u_timing/u_step_delay/line\[29\]$_DFF_P_ at (100.000,
+                                                                 50.000) to (101.350, 50.270) um``
+ci-floorplan      the tile's DEF with ``sym_valid`` on the top   ``FAIL pins: sym_valid at (60.672, 66.336) to (60.696,
+                  edge                                           66.420) um is not on the middle half of the bottom
+                                                                 edge``
+ci-floorplan      the tile's DEF with the last 58 registers of   ``FAIL chains: spread 18.0% over 5%: chain 0 has 638,
+                  chain 1 stitched onto chain 0 (10% longer)     chain 1 has 523``
+ci-floorplan      the top's DEF with ``u_lane1`` in R0           ``FAIL tiles: u_lane1 at (145.824, 143.136) to
+                                                                 (278.664, 209.556) um is R0, planned MY``
+ci-floorplan      the top's DEF with lanes 3 and 7 moved 3 um    ``FAIL channels: 13.82 um between u_lane2 and u_lane3
+                  east                                           in the north row, over 12 um``
+ci-floorplan      the top's DEF with ``u_sram2/u_ram`` moved     ``FAIL srams: u_sram2/u_ram at (364.548, 158.976) to
+                  60 um north                                    (381.268, 200.976) um is outside its column's part of
+                                                                 the spine``
+ci-floorplan      the flow as it stands, whose scripts set no    ``FAIL routing layers: no set_routing_layers in
+                  routing layers (the project's own state)       flow/tile or its common scripts, so the layers are not
+                                                                 held``, the same for flow/top
+================= ============================================== ==========================================================
+
+The test inputs of ``make check-selftest`` are a small placed tile and top
+that meet every target (``tile.def``, ``top.def``, written by
+``generate.py``) and one patch for each planted fault. The check passes on
+both and fails on each patch with the line that the patch's first line names:
+a cell in the notch, a pin on the top edge, an M6 strap across the notch, a
+register of chain 2 on the phase of chain 0, chain 0 one register (10%)
+longer, a DEF statement that is not understood, signal routing up to M7 in
+the tile, a planned utilization of 70%, ``u_lane1`` in R0, a channel of
+12.8 um, an SRAM in the north row of tiles, and a missing DEF.
+
+An equivalence run that cannot decide ends as exit 2 after its budget of
+300 s and fails the step, as any exit but 0 does. The planted NAND2 fault ran
+8 minutes to its answer before the budget was set.
+
+Times on a fresh clone
+----------------------
+
+``git clone /work/main /tmp/ci_try2`` at 6e058f2, then ``.ci/run`` with an
+empty ``HOME``, ``CI=true`` and only ``PATH`` from the environment. Other
+engineers' runs were on the machine at the same time.
+
+================= ======= ======
+Step              Result  Time
+================= ======= ======
+ci-signoff-tile   pass    219 s
+ci-signoff-top    pass    211 s
+ci-flow           pass     19 s
+ci-equiv          pass     13 s
+ci-top-flow       pass     29 s
+ci-early-tile     FAIL    336 s
+================= ======= ======
+
+``make ci`` stopped there after 13 min 48 s. The steps after it were then run
+one by one in the same clone:
+
+================= ======= ======
+Step              Result  Time
+================= ======= ======
+ci-early-top      pass    213 s
+ci-floorplan      FAIL      6 s
+check-selftest    pass      4 s
+================= ======= ======
+
+All nine steps together take about 17.5 minutes on this machine under load.
+The two sign-off function runs and the two early runs are most of it, about
+3.5 to 5.5 minutes each.
+
+Not yet passing
+---------------
+
+- ci-early-tile: the tile's constraints give ``scan_out`` an output delay of
+  0 in func and capture mode, and sign-off wants a budget above 0 there. The
+  constraints' own notes disagree (the budget notes give outputs 30% of the
+  period, the mode section sets 0), so the entry in the tile's sign-off
+  configuration was left as it is.
+- ci-floorplan: neither level's flow sets its routing layers yet, so the
+  check cannot hold them to M1-M6 and M1-M7.
+- The illegal-macro check of ci-flow can only bite at the top: the tile has no
+  macro, so on the tile it was seen to fail on a planted SRAM alone.
+- Sign-off finds no locked limits beside a fresh clone, so its lock check is
+  N/A in CI and is judged only in the team's own checkout.
