@@ -122,10 +122,10 @@ if {$mode in {func capture}} {
     # The lockup latches run on the group clocks, so in these modes they open
     # at the falling edge of clk. The next tile's first scan register takes
     # its functional input while scan_en is 0, so the hop only has to settle
-    # within the period: scan_out owes nothing beyond it.
+    # within the period, and scan_out keeps 10% of it for the top's wire.
     set_input_delay {*}$core -max 800 [get_ports {scan_in[*]}]
     set_input_delay {*}$core -min 500 [get_ports {scan_in[*]}]
-    set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
     set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 }
 

@@ -48,7 +48,7 @@ input_ns = [0.5, 0.8]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func", "capture"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_in*"]

@@ -4,6 +4,12 @@ read_kit SS
 read_db $out/stitch.odb
 read_mode all 1
 
+# ROUTING LAYERS
+# Signals stay on M2 to M6, where the level's pins and grid leave them room;
+# the clock trees use the upper layers of that range. Placement reads the
+# same setting for its congestion estimate.
+set_routing_layers -signal M2-M6 -clock M4-M6
+
 # PLACEMENT
 # The flow's merged mode times functional and shift paths together, so the
 # scan enable and scan wires are placed and buffered as well.
