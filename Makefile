@@ -313,3 +313,5 @@ ci:
 clean:
 	rm -rf $(TILE) $(TOP)
 include scripts/checks.mk
+
+include flow/tile.mk

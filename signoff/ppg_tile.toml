@@ -3,7 +3,8 @@ design = "designs/ppg_tile.json"
 
 [files]
 synth = "build/ppg_tile/synth.v"
-def = "build/ppg_tile/place.def"
+def = "build/ppg_tile/final.def"
+gds = "build/ppg_tile/final.gds"
 
 # MODES
 [[mode]]

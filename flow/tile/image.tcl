@@ -1,0 +1,16 @@
+source flow/kit.tcl
+
+# Picture of the routed tile, drawn by OpenROAD from its DEF: OUT from the environment
+set out $::env(OUT)
+read_lef $kit_tech_lef
+foreach lef $kit_cell_lefs {
+    read_lef $lef
+}
+read_def $out/final.def
+
+# Supply wires and fill hide the signal routing
+set options {}
+foreach option {Nets/Power Nets/Ground "Instances/Physical/Fill cell"} {
+    lappend options -display_option [list $option false]
+}
+save_image -resolution 0.1 {*}$options $out/final.png

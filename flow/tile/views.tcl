@@ -1,0 +1,31 @@
+source flow/procs.tcl
+source flow/tile/common.tcl
+
+# Timing model of the routed tile at one corner, CORNER from the environment
+# (SS, TT or FF), and at SS its abstract. One corner is loaded, or every
+# model would take the slow corner's clock-to-output. The constraints are
+# read without their port drivers, which the model would count into every
+# arc.
+set corner $::env(CORNER)
+set_thread_count 8
+read_kit $corner
+read_db $out/final.odb
+set ::clock_tree_built 1
+set ports_without_drivers 1
+read_tile_mode all
+read_spef $out/final.spef
+write_timing_model -library_name ppg_tile_$corner -cell_name ppg_tile $out/ppg_tile_$corner.lib
+
+# ABSTRACT
+# The notch's obstructions are the serializer's room: they are taken out of
+# this session's copy so that the abstract leaves the notch free.
+if {$corner eq "SS"} {
+    set block [ord::get_db_block]
+    foreach obstruction [$block getObstructions] {
+        odb::dbObstruction_destroy $obstruction
+    }
+    foreach blockage [$block getBlockages] {
+        odb::dbBlockage_destroy $blockage
+    }
+    write_abstract_lef $out/ppg_tile.lef
+}
