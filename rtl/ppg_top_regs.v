@@ -142,11 +142,24 @@ module ppg_top_regs (
             held_lane_enable <= write_data[7:0];
     end
 
+    // Each length is written through its own case arm. A variable part-select
+    // here becomes a select with a negative base in the netlist of the
+    // mutation check's reader, which its simulator evaluates wrongly.
     always @(posedge ring_clk) begin
         if (clear_held)
             held_length <= {8{LENGTH_RESET}};
-        else if (write_enable && length_register)
-            held_length[14*address[2:0] +: 14] <= write_data[13:0];
+        else if (write_enable && length_register) begin
+            case (address[2:0])
+                3'd0: held_length[13:0] <= write_data[13:0];
+                3'd1: held_length[27:14] <= write_data[13:0];
+                3'd2: held_length[41:28] <= write_data[13:0];
+                3'd3: held_length[55:42] <= write_data[13:0];
+                3'd4: held_length[69:56] <= write_data[13:0];
+                3'd5: held_length[83:70] <= write_data[13:0];
+                3'd6: held_length[97:84] <= write_data[13:0];
+                3'd7: held_length[111:98] <= write_data[13:0];
+            endcase
+        end
     end
 
     always @(posedge ring_clk) begin
