@@ -310,6 +310,7 @@ module ppg_tb;
   int      rx_count = 0;
   int      ring_reset_cycles = 0;
   realtime rx_first_time = 0.0;
+  bit      refusal_shown [4] = '{0, 0, 0, 0};
 
   function automatic void take_response(frame_t bytes);
     ring_request request;
@@ -343,6 +344,11 @@ module ppg_tb;
         end
       end
     end
+    if (bytes[6][2:1] != 2'b00 && !refusal_shown[bytes[6][2:1]]) begin
+      string kind = bytes[6][2] ? "frame for no register" : "refused access";
+      refusal_shown[bytes[6][2:1]] = 1;
+      $display("note: a %s comes back with status %02h", kind, bytes[6]);
+    end
     if (request.check_status && !status_matches(bytes[6], request.expect_status)) begin
       fail($sformatf("ring: %s came back with status %02h, expected %02h", request.describe(), bytes[6], request.expect_status));
     end
@@ -356,8 +362,8 @@ module ppg_tb;
       rx_count = 0;
       ring_reset_cycles++;
       // Ring outputs are registers, so the first cycle of a reset may still carry a byte.
-      if (ring_reset_cycles > 1 && host_out_valid) begin
-        fail("ring: host_out_valid high during ring reset");
+      if (ring_reset_cycles > 1 && (host_out_valid || host_out_frame || host_out_data != 8'h00)) begin
+        fail("ring: host_out not low during ring reset");
       end
     end else begin
       ring_reset_cycles = 0;
@@ -645,7 +651,8 @@ module ppg_tb;
   longint        sample_index [8];
   longint        first_marker_edge [8];
   longint        deadline_edge [8];
-  longint        checked [8];
+  longint        checked [8];              // sample cycles compared
+  longint        checked_samples [8];      // defined samples among them
   int            slip_markers [8];
   int            trigger_markers [8];
   int            both_markers [8];
@@ -718,6 +725,7 @@ module ppg_tb;
     end
     sample_index[lane]++;
     checked[lane]++;
+    checked_samples[lane] += $countones(candidates[lane][0].known);
   endfunction
 
   function automatic void begin_stream(int lane);
@@ -725,6 +733,7 @@ module ppg_tb;
     first_marker_edge[lane] = edge_now;
     sample_index[lane] = 0;
     checked[lane] = 0;
+    checked_samples[lane] = 0;
     slip_markers[lane] = 0;
     trigger_markers[lane] = 0;
     both_markers[lane] = 0;
@@ -1158,14 +1167,14 @@ module ppg_tb;
 
     window_start = edge_now;
     foreach (counted[lane]) begin
-      counted[lane] = checked[lane];
+      counted[lane] = checked_samples[lane];
     end
     $display("FIGURE workload_from_ns %0.1f", $realtime);
     wait_cycles(window);
     window_end = edge_now;
     $display("FIGURE workload_to_ns %0.1f", $realtime);
     for (int lane = 0; lane < 8; lane++) begin
-      real rate = 8.0 * real'(checked[lane] - counted[lane]) / real'(window_end - window_start);
+      real rate = real'(checked_samples[lane] - counted[lane]) / real'(window_end - window_start);
       if (rate < lowest) begin
         lowest = rate;
       end
@@ -1438,6 +1447,8 @@ module ppg_tb;
     int          writes_before;
     watchdog_ns = 60000.0;
     bring_up(10.0);
+    // Gaps in the frame that is under way when the reset comes
+    tx_gap_percent = 30;
 
     // Lane 0 plays a pattern, lanes 1 and 4 PRBS at other rates
     random_symbols(symbols, 128);
@@ -1522,6 +1533,35 @@ module ppg_tb;
     check_same_start(8'h13);
     wait_cycles(400);
     stop_lanes(8'h13);
+
+    // A load still pending when the core reset comes: the stopped core clock
+    // holds it open. The load may land in the cycles before the reset
+    // reaches the top's registers, but once at most, and the ring side must
+    // take the next load.
+    clock_parked = 1;
+    writes_before = write_time[3].size();
+    write_register(TOP_POSITION, TOP_LOAD_DATA_LOW, 32'hCAFE_F00D);
+    write_register(TOP_POSITION, TOP_LOAD_COMMAND, {21'b0, 3'd3, 8'd9});
+    #(clock_period / 4.0);
+    rst_n = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      idle_grace[lane] = 4;
+    end
+    clock_parked = 0;
+    wait_cycles(100);
+    release_core_reset();
+    wait_ready(200);
+    wait_cycles(100);
+    $display("load pending at the core reset: %0d SRAM writes", write_time[3].size() - writes_before);
+    if (write_time[3].size() - writes_before > 1) begin
+      fail("a load pending at the core reset was written more than once");
+    end
+    writes_before = write_time[3].size();
+    load_pattern(3, symbols, 2);
+    wait_cycles(50);
+    if (write_time[3].size() - writes_before != 2) begin
+      fail($sformatf("%0d SRAM writes for two loads after the core reset", write_time[3].size() - writes_before));
+    end
   endtask
 
   // RING RESET ALONE
@@ -1582,8 +1622,9 @@ module ppg_tb;
     if (lane_generation(2) != 2) begin
       fail("lane 2 did not take the reset levels after the ring reset");
     end else begin
+      string path_text = best_candidate(2).path[1] ? "with" : "without";
       $display("lane 2 took the reset levels at sample cycle %0d, %s the written levels before, %0d mixed cycles",
-               change_cycle(2), best_candidate(2).path[1] ? "with" : "without", best_candidate(2).mixed);
+               change_cycle(2), path_text, best_candidate(2).mixed);
     end
     reset_shadows(1);
     stop_lanes(8'hFF);
