@@ -8,6 +8,30 @@ read_tile_mode all
 file delete $out/cts.timing.txt
 set block [ord::get_db_block]
 
+# NOTCH CORNER
+# Every net between the two arms turns round the notch's inner corner, and
+# placement packs the timing unit's registers against it (70 to 75% of the
+# rows within 2 um, against 43% over the tile). Global routing then ends one
+# track over on the gcells beside the corner. The cells within 1.5 um of the
+# corner are moved out by a blockage that is taken away again, since the
+# taps and end caps under it stay.
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M1"} {
+        set corner_x [expr {[$box xMin] / 1000.0}]
+        set corner_y [expr {[$box yMin] / 1000.0}]
+    }
+}
+set notch_blockages [$block getBlockages]
+create_blockage -region [list [expr {$corner_x - 1.5}] [expr {$corner_y - 1.5}] \
+    [expr {$corner_x + 1.5}] [expr {$corner_y + 1.5}]]
+detailed_placement
+foreach blockage [$block getBlockages] {
+    if {$blockage ni $notch_blockages} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # PORT BUFFERS
 # Every port that switches meets a buffer first, so that its load and drive
 # are one cell's whatever logic lies behind. Clock ports get theirs with the

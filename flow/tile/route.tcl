@@ -6,7 +6,7 @@ read_kit_corners
 read_db $out/cts.odb
 set ::clock_tree_built 1
 read_tile_mode all
-file delete $out/grt.timing.txt
+file delete $out/grt.timing.txt $out/grt_congestion.rpt
 
 source flow/tile/notch_pins.tcl
 
