@@ -72,3 +72,32 @@ input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["u_lockup*.u_latch"]
+reason = "one lockup latch ends each scan chain, transparent while the chain's shift phase is low"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the tile's registers need only scan_en; scan_mode stays on the tester port that every level carries"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_hold.request", "u_ring_node.u_hold.acknowledge", "u_ring_node.u_hold.core_loaded", "u_ring_node.u_snapshot.acknowledge", "u_ring_node.u_snapshot.answer"]
+reason = "request, acknowledge, reload and snapshot toggles, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_*"]
+to = ["u_ring_node.u_hold.core_copy"]
+reason = "held copies stay unchanged until the acknowledge returns; the core loads them on the edge of the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_snapshot.snapshot"]
+to = ["u_ring_node.u_snapshot.status_ring"]
+reason = "the core holds the status snapshot until the ring side has copied it on the edge of the synchronized answer toggle"
