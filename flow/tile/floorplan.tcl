@@ -8,12 +8,14 @@ link_design $design
 # SIZE OF THE L
 # The L is sized so that the routed tile fills 58% of it. The cells of the
 # synthesized netlist count with their scan twins, and the clock tree, timing
-# repair and hold buffers are allowed 12% on top. The box is 2:1 and the
+# repair and hold buffers are allowed 5% on top (the first routed tile grew
+# by 1.5% from placement, with 163 hold buffers, and reached 54.4% of an L
+# sized with 12%). The box is 2:1 and the
 # notch its top right quarter, so the L is 3/8 of W^2. Rows are 0.27 um and
 # sites 0.054 um; with a margin of 1.08 um the box is (2.16 + 0.27 R) by
 # (4.32 + 0.54 R) for R rows, and R is even so that the notch starts on a row
 # boundary.
-set allowance 0.12
+set allowance 0.05
 set utilization 0.58
 set margin 1.08
 set cell_area 0.0
