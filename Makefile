@@ -6,7 +6,7 @@
 #   make tile-floorplan  L, notch, scan flops, taps, grid and pins (floorplan.odb/.def)
 #   make tile-stitch     first placement and scan chains (stitch.odb/.def, chains.txt)
 #   make tile-place      timed placement, its timing in every mode and its picture
-#   make tile-abstract   the tile's LEF for the top, from its placement
+#   make tile-abstract   the tile's views for the top (tile-views: routed LEF, Liberty, netlist, SPEF)
 #   make top-synth, top-floorplan, top-stitch, top-place    the same for the top
 #   make tile-power      power of the tile's netlist at SS and TT, default activity
 #   make ci-flow         the tile through placement, held to its constraints in every mode
@@ -59,7 +59,7 @@ tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-stitch: $(TILE)/stitch.odb
 tile-place: $(TILE)/place.odb $(foreach mode,$(MODES),$(TILE)/place_$(mode).summary.txt) $(TILE)/place.png
-tile-abstract: $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_SS.lib $(TILE)/ppg_tile_TT.lib $(TILE)/ppg_tile_FF.lib
+tile-abstract: tile-views
 
 $(TILE)/synth.sum: $(RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
 	$(call stamp,$(SYNTH_RUN) ppg_tile $(THREADS))
@@ -104,24 +104,6 @@ $(TILE)/place.sum: $(TILE)/stitch.odb flow/tile/place.tcl $(FLOW_COMMON) constra
 
 $(TILE)/place.odb: $(TILE)/place.sum
 	$(call layout,$(TILE),ppg_tile,flow/tile/place.tcl,$(TILE)/place.log)
-
-$(TILE)/ppg_tile.sum: $(TILE)/place.odb flow/tile/abstract.tcl $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
-	$(call stamp,$(PNR_RUN) flow/tile/abstract.tcl)
-
-$(TILE)/ppg_tile.lef $(TILE)/ppg_tile_SS.lib &: $(TILE)/ppg_tile.sum
-	$(call layout,$(TILE),ppg_tile,flow/tile/abstract.tcl,$(TILE)/abstract.log)
-
-# Typical and fast timing models beside the slow one, each corner in a
-# session of its own
-$(TILE)/models.sum: $(TILE)/place.odb scripts/timing_model.tcl $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
-	$(call stamp,$(PNR_RUN) scripts/timing_model.tcl TT FF)
-
-$(TILE)/ppg_tile_TT.lib $(TILE)/ppg_tile_FF.lib &: $(TILE)/models.sum
-	@for corner in TT FF; do \
-	    echo "timing model: ppg_tile at $$corner"; \
-	    CORNER=$$corner DESIGN=ppg_tile OUT=$(TILE) $(PNR_RUN) scripts/timing_model.tcl > $(TILE)/model_$$corner.log 2>&1 \
-	        || { tail -20 $(TILE)/model_$$corner.log; exit 1; }; \
-	done
 
 # Netlist of the placement, for the equivalence check
 $(TILE)/netlist.sum: $(TILE)/place.odb scripts/write_netlist.tcl $(FLOW_COMMON) FORCE
