@@ -212,13 +212,14 @@ ci-flow: $(TILE)/place.odb
 
 # CHECKS OF A LANDING
 # make ci runs these steps in order and stops at the first that fails. The
-# sign-off checks are the words of CI_SIGNOFF_CHECKS: once the testbench
-# passes, mutants joins them by adding the one word mutants to the list.
+# sign-off checks are the words of CI_SIGNOFF_CHECKS. The two levels' runs
+# go side by side, each on half the cores.
 SIGNOFF := signoff
-CI_SIGNOFF_CHECKS := lock design bench
-CI_STEPS := ci-signoff-tile ci-signoff-top ci-flow ci-equiv ci-top-flow ci-early-tile ci-early-top \
+SIGNOFF_THREADS := 7
+CI_SIGNOFF_CHECKS := lock design bench mutants
+CI_STEPS := ci-signoff ci-flow ci-equiv ci-top-flow ci-early-tile ci-early-top \
             ci-floorplan check-selftest
-.PHONY: ci $(CI_STEPS) check-floorplan ci-commands
+.PHONY: ci $(CI_STEPS) ci-signoff-tile ci-signoff-top check-floorplan ci-commands
 
 empty :=
 comma := ,
@@ -228,13 +229,16 @@ space := $(empty) $(empty)
 # the step, and so does a run that prints no verdict
 define signoff_run
 	@mkdir -p $(dir $(2))
-	$(SIGNOFF) run $(1) $(3) -j $(THREADS) --out $(2) 2>&1 | tee $(2).log
+	$(SIGNOFF) run $(1) $(3) -j $(SIGNOFF_THREADS) --out $(2) > $(2).log 2>&1; tail -25 $(2).log
 	@verdict=$$(grep '^SIGNOFF ' $(2).log | tail -1); \
 	case "$$verdict" in \
 	    "SIGNOFF PASS"*|"SIGNOFF OPEN"*|"SIGNOFF PARTIAL"*) ;; \
 	    *) echo "sign-off $(1): $${verdict:-no verdict}"; exit 1 ;; \
 	esac
 endef
+
+ci-signoff:
+	$(MAKE) --no-print-directory -j 2 ci-signoff-tile ci-signoff-top
 
 ci-signoff-tile:
 	$(call signoff_run,signoff/ppg_tile.toml,build/signoff/ci_tile,--only $(subst $(space),$(comma),$(CI_SIGNOFF_CHECKS)))
