@@ -19,4 +19,4 @@ set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution [expr {$design eq "ppg_top" ? 0.4 : 0.1}] {*}$hidden $out/$stage.png
+save_image -resolution [expr {$design eq "ppg_top" ? 0.12 : 0.1}] {*}$hidden $out/$stage.png
