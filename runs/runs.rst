@@ -1,0 +1,23 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are the worst over the
+func, capture and shift modes: setup at SS, hold at FF after the clock tree
+and at SS before it. Area is standard-cell area without fill. Sign-off runs
+are named by their output folder under ``build/signoff``.
+
+=========================== ======= ===== =================== ======== ===== ======== ======== ===== =========
+Run                         Commit  Level Stage reached       WNS (ps) TNS   Hold     Overflow DRC   Area um2
+=========================== ======= ===== =================== ======== ===== ======== ======== ===== =========
+orders (synthesis, ORDER 2) c8f1427 tile  synthesis           +6 est   0     n/a      n/a      n/a   3,089
+first placement             6ef78b6 tile  placement, ideal    +33.2    0     -9.0     n/a      n/a   3,541
+first placement             6ef78b6 top   placement, ideal    +93.9    0     +9.5     n/a      n/a   n/a
+route 1, sign-off tile_full 4f13f9b tile  GDS, whole sign-off +41.2    0     +11.3    0        0     3,571
+route 2, sign-off tile_full 194ecef tile  GDS, whole sign-off +47.6    0     +10.6    0        0     3,571
+L at 5%, lead_tile_slack    38d2d23 tile  GDS, slack checks   +34.8    0     +11.8    0        0     3,569
+placement on routed views   4f56f99 top   placement, ideal    +78.4    0     +11.2    n/a      n/a   n/a
+=========================== ======= ===== =================== ======== ===== ======== ======== ===== =========
+
+Records: ``order_choice.rst`` (the order), ``tile_route.rst`` (the tile from
+placement to GDS and its sign-off), ``ci_checks.rst`` (what each CI check was
+seen to fail on).
