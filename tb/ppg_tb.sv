@@ -590,7 +590,7 @@ module ppg_tb;
     lane_model model;
     int        generation;
     longint    born;                    // sample cycle of the last change applied
-    bit        path [4];                // generations passed through
+    bit        path [16];               // generations passed through
     int        grace;                   // cycles that may mix old and new values
     int        mixed;                   // cycles that did
     logic [63:0] data;
@@ -672,8 +672,23 @@ module ppg_tb;
   function automatic void spawn(int lane);
     int            generations = pending_config[lane].size();
     lane_candidate born [$];
+    // A candidate still within its grace cycles makes no others, so grace
+    // cannot be passed down a line of candidates. Nor is a generation made
+    // again once one of it has agreed for eight cycles.
+    bit settled [int];
     foreach (candidates[lane][index]) begin
+      if (sample_index[lane] - candidates[lane][index].born >= 8) begin
+        settled[candidates[lane][index].generation] = 1;
+      end
+    end
+    foreach (candidates[lane][index]) begin
+      if (candidates[lane][index].grace > 0) begin
+        continue;
+      end
       for (int generation = candidates[lane][index].generation + 1; generation <= generations; generation++) begin
+        if (settled.exists(generation)) begin
+          continue;
+        end
         if (candidates[lane].size() + born.size() < 48) begin
           born.push_back(candidates[lane][index].copy(pending_config[lane][generation - 1], generation, sample_index[lane]));
         end else begin
@@ -690,6 +705,13 @@ module ppg_tb;
     lane_candidate kept [$];
     if (edge_now <= spawn_until[lane]) begin
       spawn(lane);
+    end else if (spawn_until[lane] >= 0) begin
+      // The survivors of a closed window have agreed for hundreds of cycles,
+      // so one stands for them all.
+      lane_candidate best = settled_best(lane);
+      candidates[lane].delete();
+      candidates[lane].push_back(best);
+      spawn_until[lane] = -1;
     end
     // The one or two sample cycles in flight at a configuration change may
     // mix old and new values, so a candidate is not judged on them.
@@ -892,28 +914,29 @@ module ppg_tb;
   endfunction
 
   function automatic int lane_generation(int lane);
-    int lowest = 1000;
-    foreach (candidates[lane][index]) begin
-      if (candidates[lane][index].generation < lowest) begin
-        lowest = candidates[lane][index].generation;
-      end
-    end
-    return lowest;
+    return settled_best(lane).generation;
   endfunction
 
-  // The surviving candidate that needed the fewest mixed cycles
-  function automatic lane_candidate best_candidate(int lane);
-    lane_candidate best = candidates[lane][0];
+  // Of the candidates that have agreed for sixteen cycles or more, the one
+  // of the latest configuration, then with the fewest mixed cycles. Where
+  // two configurations look the same at the port, the later one counts as
+  // taken.
+  function automatic lane_candidate settled_best(int lane);
+    lane_candidate best = null;
     foreach (candidates[lane][index]) begin
-      if (candidates[lane][index].mixed < best.mixed) begin
-        best = candidates[lane][index];
+      lane_candidate candidate = candidates[lane][index];
+      if (sample_index[lane] - candidate.born >= 16) begin
+        if (best == null || candidate.generation > best.generation ||
+            (candidate.generation == best.generation && candidate.mixed < best.mixed)) begin
+          best = candidate;
+        end
       end
     end
-    return best;
+    return (best == null) ? candidates[lane][0] : best;
   endfunction
 
   function automatic longint change_cycle(int lane);
-    return best_candidate(lane).born;
+    return settled_best(lane).born;
   endfunction
 
   task automatic start_lanes(bit [7:0] lanes, bit wait_reply = 1, bit allow_unloaded = 0);
@@ -968,7 +991,7 @@ module ppg_tb;
     end
   endtask
 
-  task automatic stop_lanes(bit [7:0] lanes);
+  task automatic stop_lanes(bit [7:0] lanes, bit read_status = 0);
     if (shadow_lane_enable != lanes) begin
       void'(post(TOP_POSITION, 0, TOP_LANE_ENABLE, {24'b0, lanes}));
     end
@@ -981,6 +1004,21 @@ module ppg_tb;
     drain();
     set_deadlines(lanes, 200);
     wait_idle(lanes);
+    if (read_status) begin
+      ring_request status [8];
+      wait_cycles(60);
+      for (int position = 0; position < 8; position++) begin
+        if (lanes[lane_at_position(position)]) begin
+          status[lane_at_position(position)] = post(position, 1, TILE_STATUS, 32'h0);
+        end
+      end
+      drain();
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lanes[lane] && status[lane].value()[0] !== 1'b0) begin
+          fail($sformatf("lane %0d: STATUS.running still set after the stop", lane));
+        end
+      end
+    end
   endtask
 
   task automatic wait_idle(bit [7:0] lanes);
@@ -1300,7 +1338,7 @@ module ppg_tb;
       if (index == 0) begin
         expect_register(TOP_POSITION, TOP_STATUS, 32'hFF, 32'hFF);
       end
-      stop_lanes(8'hFF);
+      stop_lanes(8'hFF, 1);
       measure_latency(8'hFF, since, rates[index]);
     end
     expect_register(TOP_POSITION, TOP_STATUS, 32'h00, 32'hFF);
@@ -1569,10 +1607,10 @@ module ppg_tb;
     @(negedge ring_clk);
     ring_rst_n = 0;
     wait_ring(cycles);
+    @(negedge ring_clk);
     if (host_in_ready) begin
       fail("host_in_ready high during the ring reset");
     end
-    @(negedge ring_clk);
     ring_rst_n = 1;
   endtask
 
@@ -1600,43 +1638,45 @@ module ppg_tb;
     wait_playing(8'h04);
     wait_cycles(100);
 
-    // A level write whose core transfer is under way when the ring resets
-    written = lane_config[2];
-    written.levels = 32'h7F30_D081;
+    // Level writes whose core transfer is under way when the ring resets,
+    // with the reset one to four ring cycles behind the frame and mostly one
+    // cycle long, so that the transfer outlasts it. The lane plays
+    // on and takes the reset levels at the reload; whether the written levels
+    // reached the core first depends on how far the transfer had gone, so
+    // either path is accepted.
     cleared = tile_config_reset();
-    expect_change(2, written, 400);
-    expect_change(2, cleared, 400);
-    in_flight = post_unchecked(lane_position(2), 0, TILE_LEVELS, written.levels);
-    while (in_flight.last_byte_time == 0.0) begin
-      @(posedge ring_clk);
-    end
-    wait_ring(2);
-    first_access = post_unchecked(lane_position(2), 1, TILE_LEVELS, 32'h0);
-    pulse_ring_reset(4);
-    reset_end = $realtime;
-
-    // The lane played on and took the reset levels at the reload. Whether
-    // the written levels reached the core first depends on how far the
-    // transfer had gone, so either path is accepted.
-    wait_cycles(200);
-    if (lane_generation(2) != 2) begin
-      fail("lane 2 did not take the reset levels after the ring reset");
-    end else begin
-      string path_text = best_candidate(2).path[1] ? "with" : "without";
-      $display("lane 2 took the reset levels at sample cycle %0d, %s the written levels before, %0d mixed cycles",
-               change_cycle(2), path_text, best_candidate(2).mixed);
+    for (int delay = 1; delay <= 4; delay++) begin
+      written = cleared;
+      written.levels = 32'h7F30_D081 + 32'(delay);
+      expect_change(2, written, 400);
+      expect_change(2, cleared, 400);
+      in_flight = post_unchecked(lane_position(2), 0, TILE_LEVELS, written.levels);
+      while (in_flight.last_byte_time == 0.0) begin
+        @(posedge ring_clk);
+      end
+      wait_ring(delay);
+      first_access = post_unchecked(lane_position(2), 1, TILE_LEVELS, 32'h0);
+      pulse_ring_reset(delay < 4 ? 1 : 4);
+      reset_end = $realtime;
+      wait_request(first_access);
+      wait_cycles(150);
+      if (!in_flight.lost) begin
+        fail("the frame in flight at the ring reset came back");
+      end
+      if (first_access.status() != STATUS_DONE || first_access.value() != cleared.levels) begin
+        fail($sformatf("first access after the ring reset: status %02h value 0x%08h", first_access.status(),
+                       first_access.value()));
+      end
+      if (lane_generation(2) != pending_config[2].size()) begin
+        fail($sformatf("lane 2 did not take the reset levels after the ring reset %0d ring cycles behind a write", delay));
+      end else begin
+        string path_text = settled_best(2).path[2 * delay - 1] ? "with" : "without";
+        $display("ring reset %0d cycles behind a write: first access taken %0.1f ns after it, reset levels from sample cycle %0d, %s the written levels before, %0d mixed cycles",
+                 delay, first_access.taken_time - reset_end, change_cycle(2), path_text, settled_best(2).mixed);
+      end
     end
     reset_shadows(1);
     stop_lanes(8'hFF);
-    if (!in_flight.lost) begin
-      fail("the frame in flight at the ring reset came back");
-    end
-    $display("first access after the ring reset: taken %0.1f ns after the reset, status %02h, levels 0x%08h",
-             first_access.taken_time - reset_end, first_access.status(), first_access.value());
-    if (first_access.status() != STATUS_DONE || first_access.value() != cleared.levels) begin
-      fail($sformatf("first access after the ring reset: status %02h value 0x%08h", first_access.status(),
-                     first_access.value()));
-    end
     for (int lane = 0; lane < 8; lane++) begin
       check_lane_readback(lane);
     end
@@ -1755,7 +1795,7 @@ module ppg_tb;
         phase = ((change - 1) * frequencies[lane]) & 24'hFF_FFFF;
         displacement = real'((longint'(sine_of_phase(int'(phase))) * amplitudes[lane]) >>> 6) / 65536.0;
         $display("lane %0d: sinusoid off from sample cycle %0d, last displacement %0.2f UI, %0d mixed cycles", lane, change,
-                 displacement, best_candidate(lane).mixed);
+                 displacement, settled_best(lane).mixed);
         if (displacement < 0.8 * peaks[lane] && displacement > -0.8 * peaks[lane]) begin
           fail($sformatf("lane %0d: the sinusoid was switched off at %0.2f UI, not near its peak", lane, displacement));
         end
@@ -1977,9 +2017,9 @@ module ppg_tb;
     wait_cycles(300);
 
     // A stop reaches only the enabled lanes
-    stop_lanes(8'h0F);
+    stop_lanes(8'h0F, 1);
     wait_cycles(150);
-    stop_lanes(8'hF0);
+    stop_lanes(8'hF0, 1);
 
     // Unused bits read as zero
     write_register(lane_position(2), TILE_SOURCE, 32'hFFFF_FFF1);
@@ -2067,7 +2107,7 @@ module ppg_tb;
       fail("lane 7: the enabled sources did not take effect");
     end else begin
       $display("lane 7: sinusoidal and random jitter on from sample cycle %0d, %0d mixed cycles", change_cycle(7),
-               best_candidate(7).mixed);
+               settled_best(7).mixed);
     end
     wait_cycles(1200);
     check_all_snapshots(8'hFF);
