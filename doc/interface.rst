@@ -64,7 +64,10 @@ DAC port
 
 ``dac_data`` changes on every ``clk`` edge. Sample ``j`` of a cycle is in bits
 ``8j+7:8j`` as an 8-bit two's complement value. In idle and while ``rst_n`` is
-asserted the samples and markers are zero. The DAC serializer takes the port
+asserted the samples and markers are zero. After a stop command the port is
+zero from the fourth cycle after the command is on the symbol port. After a
+start while the lane plays, the samples before the new stream's first trigger
+marker are not defined. The DAC serializer takes the port
 with a budget of 0.4 ns after the clock.
 
 Ring port
@@ -87,7 +90,9 @@ A node takes a frame whose hop count is 0 on arrival and passes it on with hop
 count 15. It passes hop counts 1 to 14 on decremented and 15 unchanged. The
 taking node writes when byte 5 arrives, or replaces bytes 2 to 5 of a read
 with the register's value, and ORs its result into byte 6. A frame that reaches
-the master with status 0 was addressed to no node.
+the master with status 0 was addressed to no node. A refused access returns
+status 0x02 and an access to no register 0x04, both without the done bit, and
+leave the data bytes as sent. Write-only registers read as zero.
 
 Top ports
 ---------
@@ -125,7 +130,10 @@ Tile registers
 Node positions are lane 0, 1, 2, 3 at 0 to 3 and lanes 7, 6, 5, 4 at 4 to 7.
 Core registers (C) follow the rules for crossings and resets in the
 implementation plan, and reads return the held copy. Status registers (S)
-return the latest snapshot from the core, at most about 60 ns old. Unused bits
+return the latest snapshot from the core, at most 100 ns old, and are refused
+like core registers while the core is not ready. SLIP_COUNT and STATUS keep
+their values after a stop until the next start. The SRAM is not cleared, so a
+word that was never loaded holds no defined value. Unused bits
 read as zero and are ignored on write.
 
 ======= ================= ==== ================================================ =============

@@ -189,7 +189,10 @@ Rate   step    Hf, Hb         forward (cubic)   backward (cubic)
 ====== ======= ============== ================= ==================
 
 The forward limit is ``Hf - R_f - 7 x step / 8`` (exclusive) and the backward
-limit ``floor(ORDER/2) - Hb``.
+limit ``floor(ORDER/2) - Hb``. These hold for any fraction of the phase. At a
+whole-number step the fraction stays at its start value of 0, so the taps
+reach one UI less far and the forward limit is one UI higher (29.5 UI at
+4 GBd).
 The lowest step is the one at which the window still holds the forward taps of
 the last sample at zero displacement (``Hf >= R_f + 1``): 0.338 at quadratic,
 0.4507 at cubic and quartic and 0.5634 at quintic, which we round to 0.5 for
@@ -323,8 +326,8 @@ takes effect within a few cycles, but groups already granted follow the old
 step, so the samples are not defined until the next start. The jitter
 amplitudes, SJ frequency, BUJ filter, the other enables and LEVELS may change
 while the lane runs. Each change takes effect a few cycles after the core copy
-updates, at a cycle that the ring does not fix, and the one or two samples
-already in flight may mix old and new values.
+updates, at a cycle that the ring does not fix, and the one or two sample
+cycles already in flight may mix old and new values.
 
 Pipeline and latency
 --------------------
