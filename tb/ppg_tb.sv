@@ -1180,8 +1180,8 @@ module ppg_tb;
     longint    counted [8];
     real       lowest = 8.0;
     int        window = 3000;
-    watchdog_ns = 20000.0 + 1.2 * window;
-    bring_up(2.63);
+    watchdog_ns = 40000.0 + 1.2 * window;
+    bring_up(10.0);
     foreach (seeds[lane]) begin
       seeds[lane] = 32'h1357_9BDF * (lane + 1);
       frequencies[lane] = 32'h0001_2345 + 32'h0000_1111 * lane;
@@ -1750,7 +1750,7 @@ module ppg_tb;
       steps[lane] = {5'b0, step_of(window_rates[lane])};
       amplitudes[lane] = {16'b0, sj_amplitude_for_peak(peaks[lane])};
       frequencies[lane] = 32'((longint'(1) << 24) / window_periods[lane]);
-      sources[lane] = {25'b0, 3'(lane % 8), 3'b0, 1'b1};
+      sources[lane] = {25'b0, 3'((lane + 7) % 8), 3'b0, 1'b1};
       $display("lane %0d: %0.2f GBd, sinusoidal jitter %0.2f UI peak", lane, window_rates[lane], peaks[lane]);
     end
     configure(8'hFF, TILE_SOURCE, sources);
@@ -1758,6 +1758,8 @@ module ppg_tb;
     configure(8'hFF, TILE_SJ_AMPLITUDE, amplitudes);
     configure(8'hFF, TILE_SJ_FREQUENCY, frequencies);
     configure_all(TILE_JITTER_ENABLE, 32'h1);
+    // Full-scale levels, so the interpolator saturates on every sample
+    configure_all(TILE_LEVELS, 32'h7F40_C080);
     drain();
     start_lanes(8'hFF);
     wait_playing(8'hFF);
@@ -1856,12 +1858,13 @@ module ppg_tb;
     void'(post(lane_position(4), 0, TILE_SJ_AMPLITUDE, {16'b0, sj_amplitude_for_peak(3.0)}));
     void'(post(lane_position(4), 0, TILE_SJ_FREQUENCY, 32'((longint'(1) << 24) / periods[4])));
     void'(post(lane_position(4), 0, TILE_JITTER_ENABLE, 32'h1));
-    // Lane 5: the spread narrows the window
+    // Lane 5: the spread narrows the window. A depth of 926 puts 8.875 x s_min
+    // 0.001 below 35, so an error of 16 in the peak depth moves the forward edge.
     void'(post(lane_position(5), 0, TILE_SOURCE, 32'h51));
     void'(post(lane_position(5), 0, TILE_SJ_AMPLITUDE, {16'b0, sj_amplitude_for_peak(forward_limit(3.75, order) + 1.5)}));
     void'(post(lane_position(5), 0, TILE_SJ_FREQUENCY, 32'((longint'(1) << 24) / periods[5])));
     void'(post(lane_position(5), 0, TILE_SSC_RATE, 32'h0400));
-    void'(post(lane_position(5), 0, TILE_SSC_DEPTH, 32'hFFF));
+    void'(post(lane_position(5), 0, TILE_SSC_DEPTH, 32'd926));
     void'(post(lane_position(5), 0, TILE_JITTER_ENABLE, 32'h9));
     // Lane 6: bounded jitter at full scale
     void'(post(lane_position(6), 0, TILE_SOURCE, 32'h21));
@@ -2048,6 +2051,7 @@ module ppg_tb;
   task automatic test_jitter();
     real          rates [8] = '{4.0, 2.0, 1.0, 3.0, 4.0, 0.5, 1.5, 0.625};
     bit [31:0]    steps [8];
+    bit [31:0]    sources [8];
     tile_config_t enabled;
     ring_request  request;
     watchdog_ns = 40000.0;
@@ -2056,7 +2060,11 @@ module ppg_tb;
       steps[lane] = {5'b0, step_of(rates[lane])};
     end
     configure(8'hFF, TILE_STEP, steps);
-    configure_all(TILE_SOURCE, 32'h71);
+    foreach (sources[lane]) begin
+      sources[lane] = {25'b0, 3'((lane + 3) % 8), 3'b0, 1'b1};
+    end
+    configure(8'hFF, TILE_SOURCE, sources);
+    configure_all(TILE_LEVELS, 32'h7F40_C080);
     // Lane 0: sinusoid alone
     void'(post(lane_position(0), 0, TILE_SJ_AMPLITUDE, {16'b0, amplitude_of(12.0)}));
     void'(post(lane_position(0), 0, TILE_SJ_FREQUENCY, 32'h00_9000));
@@ -2114,7 +2122,12 @@ module ppg_tb;
     for (int lane = 0; lane < 8; lane++) begin
       $display("lane %0d: %0d slips, clamp %0d", lane, slip_markers[lane], candidates[lane][0].model.clamp_seen());
     end
-    stop_lanes(8'hFF);
+
+    // A stop that leaves lanes 0 to 3 playing, the reverse of the prbs run
+    stop_lanes(8'hF0, 1);
+    wait_cycles(150);
+    check_all_snapshots(8'h0F);
+    stop_lanes(8'h0F, 1);
   endtask
 
   // REQUESTS THAT MEET
