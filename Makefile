@@ -301,3 +301,4 @@ clean:
 include scripts/checks.mk
 
 include flow/tile.mk
+include flow/top.mk
