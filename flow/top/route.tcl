@@ -1,0 +1,42 @@
+source flow/procs.tcl
+source flow/top/common.tcl
+
+set_thread_count 6
+read_top_corners
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_top_mode all
+file delete $out/grt.timing.txt $out/grt_congestion.rpt
+
+# LAYERS
+# Signals route on M2 to M7 and the trees on M4 to M7; M8 and M9 carry only
+# the power meshes.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $out/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners grt_first all $out/grt.timing.txt
+
+# REPAIR ON ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_hold_listed 5 $out/grt.hold_buffers.txt
+report_corners grt_repaired all $out/grt.timing.txt
+
+set_mode shift
+read_top_mode shift
+estimate_parasitics -global_routing
+repair_hold_listed 5 $out/grt.shift_hold_buffers.txt
+report_corners grt_repaired shift $out/grt.timing.txt
+
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt
+
+estimate_parasitics -global_routing
+report_design_area
+report_corners grt shift $out/grt.timing.txt
+save_stage grt
