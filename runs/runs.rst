@@ -16,8 +16,17 @@ route 1, sign-off tile_full 4f13f9b tile  GDS, whole sign-off +41.2    0     +11
 route 2, sign-off tile_full 194ecef tile  GDS, whole sign-off +47.6    0     +10.6    0        0     3,571
 L at 5%, lead_tile_slack    38d2d23 tile  GDS, slack checks   +34.8    0     +11.8    0        0     3,569
 placement on routed views   4f56f99 top   placement, ideal    +78.4    0     +11.2    n/a      n/a   n/a
+clock tree (flow figures)   4b3bde0 top   clock tree          +81.7    0     +7.3     n/a      n/a   2,548
+global route (flow figures) ed1be33 top   global route        +72.3    0     +13.0    5        n/a   n/a
 =========================== ======= ===== =================== ======== ===== ======== ======== ===== =========
 
+The tile's power on the functional workload, with the ring clock at 10 ns,
+was 9.77 mW at TT, and its static drop 0.165% on VDD and 0.140% on VSS
+against its 0.4% share (run v3_power, commit 2952aee, averaged over the whole
+run before the steady-state window was set in the configuration).
+
 Records: ``order_choice.rst`` (the order), ``tile_route.rst`` (the tile from
-placement to GDS and its sign-off), ``ci_checks.rst`` (what each CI check was
-seen to fail on).
+placement to GDS and its sign-off), ``mutants.rst`` (mutant survivors and the
+bench), ``ci_checks.rst`` (what each CI check was seen to fail on). The top's
+area after its clock tree is its own standard cells; its routing stopped at
+global route with 5 tracks of overflow, so detailed routing was not started.

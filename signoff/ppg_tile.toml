@@ -101,3 +101,9 @@ scheme = "qualified"
 from = ["u_ring_node.u_snapshot.snapshot"]
 to = ["u_ring_node.u_snapshot.status_ring"]
 reason = "the core holds the status snapshot until the ring side has copied it on the edge of the synchronized answer toggle"
+
+# POWER
+# The workload's steady state, after the configuration over the ring
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"

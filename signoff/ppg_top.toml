@@ -34,3 +34,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
+
+# POWER
+# The workload's steady state, after the configuration over the ring
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
