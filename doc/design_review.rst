@@ -8,9 +8,9 @@ script that covers it. A row stays open until its run exists and passes; the
 status column gives the state at the commit named in the README. A row
 is closed when its run exists and passes there.
 
-=== ============================================ ======== ============================================ ======================================== ============
+=== ============================================ ======== ============================================ ======================================== ======================
 ID  Failing case                                 Severity Fix                                          Covered by                               Status
-=== ============================================ ======== ============================================ ======================================== ============
+=== ============================================ ======== ============================================ ======================================== ======================
 R1  At 4 GBd the credit loop owes about 20 store high     The store holds the window plus the symbols  bench run ``window``: SJ of 28 UI peak   closed
     entries, so only about 12 symbols are ahead           in flight; grants follow the timeline, so    at 4 GBd on lanes 0 to 3, no slip
     of the pointer and a +6.5 UI displacement             the pointer runs 8 cycles behind the newest
@@ -18,22 +18,18 @@ R1  At 4 GBd the credit loop owes about 20 store high     The store holds the wi
 R2  A look-ahead of 32 symbols costs 44 cycles   high     Look-ahead held at 8 cycles at every rate;   bench run ``latency``:                   closed
     at 1 GBd, and the first word hides it                 latency is 20 for every word                 ``read_to_dac_cycles`` over every word
                                                                                                        read at 4, 2, 1 and 0.5 GBd (20)
-R3  A ``scan_en`` change at 5.0 ns gives chains  high     ``scan_en`` changes only with every clock    bench run ``shift``; scan shift          open: final
-    2 to 5 an extra shift edge, and a fall lets           parked low; the clock controller gives the   simulation (``make check-scan``), whose  netlists not
-    in a runt capture pulse                               capture pulses                               unparked case corrupts chains 2 to 5     simulated
-                                                                                                                                                yet
-R4  Gated sources never see the synchronous      high     Gate enables forced on in reset;             four-state simulation (``make            closed
-    reset and stay X; a sinusoid switched off at          displacement masks each disabled source;     check-xprop``); bench run ``window``: SJ
-    its peak leaves a 5 UI offset                         PRBS loads its seed                          off near its peak gives zero
-                                                                                                       displacement
+R3  A ``scan_en`` change at 5.0 ns gives chains  high     ``scan_en`` changes only with every clock    bench run ``shift``; scan shift          open: final netlists
+    2 to 5 an extra shift edge, and a fall lets           parked low; the clock controller gives the   simulation (``make check-scan``), whose  not simulated yet
+    in a runt capture pulse                               capture pulses                               unparked case corrupts chains 2 to 5
+R4  Gated sources never see the synchronous      high     Gate enables forced on in reset;             four-state simulation (``make check-     closed
+    reset and stay X; a sinusoid switched off at          displacement masks each disabled source;     xprop``); bench run ``window``: SJ off
+    its peak leaves a 5 UI offset                         PRBS loads its seed                          near its peak gives zero displacement
 R5  A reset of one domain alone replays or loses high     Edge registers follow the toggle in reset;   bench runs ``core_reset`` and            closed
-    the last ring write                                   core accesses refused in reset; every core   ``ring_reset``: each reset alone in
-                                                          copy reloaded after                          mid-traffic and an access in the first
-                                                                                                       cycle after
-R6  The top's ``scan_out`` ends on a lockup      medium   Each top chain ends on one more top register shift-mode sign-off timing of the routed open: the
-    latch and misses a 5 ns budget                        by the pin                                   top                                      top is
-                                                                                                                                                placed, not
-                                                                                                                                                routed
+    the last ring write                                   core accesses refused in reset; every core   ``ring_reset``: each reset alone in mid-
+                                                          copy reloaded after                          traffic and an access in the first cycle
+                                                                                                       after
+R6  The top's ``scan_out`` ends on a lockup      medium   Each top chain ends on one more top register shift-mode sign-off timing of the routed open: the top is
+    latch and misses a 5 ns budget                        by the pin                                   top                                      placed, not routed
 R7  PRBS13Q (8,191 symbols) needs two words in   medium   Length in symbols; the sequencer keeps word  bench run ``loops``: PRBS13Q looped      closed
     some beats and falls behind at 4 GBd                  0 and the last word, one read a group at     three times at 4 GBd
                                                           most
@@ -42,12 +38,14 @@ R8  A global start overtakes an earlier tile     medium   The top's node is last
 R9  58% utilization sized before scan puts the   high     58% measured on the routed tile over the L;  utilization of the routed tile (``make   closed
     routed tile at 70 to 80%                              L sized from the scan netlist with an        tile-final``, 57.1%); CI floorplan check
                                                           allowance for tree and repair                on the placed tile
-R10 SRAM input hold takes 6 to 10% of the top's  medium   SRAM clock pins on the register tree with an hold-buffer script at each level         open: the
-    area in hold buffers                                  early arrival                                                                         top's tree
-                                                                                                                                                is not built
-                                                                                                                                                yet
-R11 The IR split was not derived from the grid   medium   0.4% tile and 2.0% top; bumps on M9 as feed  sign-off drop at each level for both     open: no
-                                                          points                                       workloads                                drop run yet
+R10 SRAM input hold takes 6 to 10% of the top's  medium   SRAM clock pins on the register tree with an hold-buffer script at each level         open: the top's tree
+    area in hold buffers                                  early arrival                                                                         needs 5.37% hold
+                                                                                                                                                buffers, but its SRAM
+                                                                                                                                                clocks do not yet lead
+                                                                                                                                                by 60 ps
+R11 The IR split was not derived from the grid   medium   0.4% tile and 2.0% top; bumps on M9 as feed  sign-off drop at each level for both     open: tile 0.165%
+                                                          points                                       workloads                                (v3_power); top and
+                                                                                                                                                shift workload not run
 S1  A slip that moves the window with the        high     The slip offset is a lasting whole-UI offset bench run ``slips``: a one-UI excess     closed
     pointer slips again every credit round trip           added to the displacement; the window stays  held for many cycles slips once
     while the displacement stays high                     where it is
@@ -57,14 +55,12 @@ S2  Length 65: the group of symbols 63, 64, 0, 1 high     Word 0 in a register o
 S3  After a core reset alone, readback shows 2   medium   Every node reloads all core copies from the  bench runs ``core_reset`` and            closed
     GBd while the lane runs at the default                held copies after either reset; one-shot     ``ring_reset``
                                                           commands not replayed
-S4  ``ring_clk`` runs while its clock muxes      high     The protocol parks ``ring_clk`` low around   bench run ``shift``; scan shift          open: final
-    switch and gives runt pulses                          every ``scan_en`` change too                 simulation                               netlists not
-                                                                                                                                                simulated
-                                                                                                                                                yet
+S4  ``ring_clk`` runs while its clock muxes      high     The protocol parks ``ring_clk`` low around   bench run ``shift``; scan shift          open: final netlists
+    switch and gives runt pulses                          every ``scan_en`` change too                 simulation                               not simulated yet
 S5  At 0.2 GBd the look-ahead does not reach the medium   The lowest step is derived from the window   bench run ``latency`` at 0.5 GBd; bench  closed
     cubic taps                                            (0.5 UI a cycle, 0.625 at quintic); lower    run ``prbs`` (register rules)
                                                           STEP writes refused
 S6  Credits for all 84 entries let a word wait   high     Grants follow the timeline (the first cycle  bench run ``latency``                    closed
     32 cycles at 1 GBd (latency 44)                       whose last sample reaches the group), not a
                                                           count of free entries
-=== ============================================ ======== ============================================ ======================================== ============
+=== ============================================ ======== ============================================ ======================================== ======================
