@@ -25,8 +25,8 @@ was 9.77 mW at TT, and its static drop 0.165% on VDD and 0.140% on VSS
 against its 0.4% share (run v3_power, commit 2952aee, averaged over the whole
 run before the steady-state window was set in the configuration).
 
-Records: ``order_choice.rst`` (the order), ``tile_route.rst`` (the tile from
-placement to GDS and its sign-off), ``mutants.rst`` (mutant survivors and the
-bench), ``ci_checks.rst`` (what each CI check was seen to fail on). The top's
+The records beside this table: "First synthesis and the choice of order",
+"The tile from placement to GDS", "Mutants and the testbench", and "CI checks
+and what they were seen to fail on". The top's
 area after its clock tree is its own standard cells; its routing stopped at
 global route with 5 tracks of overflow, so detailed routing was not started.
