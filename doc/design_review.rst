@@ -43,8 +43,8 @@ R10 SRAM input hold takes 6 to 10% of the top's  medium   SRAM clock pins on the
                                                                                                                                                 buffers, but its SRAM
                                                                                                                                                 clocks do not yet lead
                                                                                                                                                 by 60 ps
-R11 The IR split was not derived from the grid   medium   0.4% tile and 2.0% top; bumps on M9 as feed  sign-off drop at each level for both     open: tile 0.165%
-                                                          points                                       workloads                                (v3_power); top and
+R11 The IR split was not derived from the grid   medium   0.4% tile and 2.0% top; bumps on M9 as feed  sign-off drop at each level for both     open: tile 0.179%
+                                                          points                                       workloads                                (lead_power); top and
                                                                                                                                                 shift workload not run
 S1  A slip that moves the window with the        high     The slip offset is a lasting whole-UI offset bench run ``slips``: a one-UI excess     closed
     pointer slips again every credit round trip           added to the displacement; the window stays  held for many cycles slips once

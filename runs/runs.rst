@@ -21,9 +21,10 @@ global route (flow figures) ed1be33 top   global route        +72.3    0     +13
 =========================== ======= ===== =================== ======== ===== ======== ======== ===== =========
 
 The tile's power on the functional workload, with the ring clock at 10 ns,
-was 9.77 mW at TT, and its static drop 0.165% on VDD and 0.140% on VSS
-against its 0.4% share (run v3_power, commit 2952aee, averaged over the whole
-run before the steady-state window was set in the configuration).
+was 9.77 mW at TT averaged over the whole run, with static drop 0.165% on VDD
+and 0.140% on VSS (run v3_power, commit 2952aee). Over the workload's
+steady-state window alone it is 13.6 mW, with drop 0.179% on VDD and 0.170%
+on VSS against the tile's 0.4% share (run lead_power, commit e8e9a59).
 
 The records beside this table: "First synthesis and the choice of order",
 "The tile from placement to GDS", "Mutants and the testbench", and "CI checks
