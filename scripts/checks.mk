@@ -71,6 +71,9 @@ $(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec: build/ppg_top/chains.txt build/ppg
 # Each level shifts random data through every chain, captures and unloads by
 # the test protocol, and then once more with scan_en raised while scan_clk1
 # and scan_clk2 are high, which must corrupt the unload of chains 2 to 5.
+# The tile has a third run that lowers scan_en before the capture while
+# ring_clk runs and is high. Its ring node is on clock group 3, so the
+# unload of chains 6 and 7 must be corrupt.
 SCAN_BENCH := tb/scan/ppg_scan_driver.sv
 
 # $(call scan_files,LIST,FILES): a file list for the simulator
@@ -90,6 +93,9 @@ check-scan-tile: $(CELL_MODELS) $(CHECKS)/ppg_tile/$(CHECK_STAGE).v $(CHECKS)/pp
 	@echo "scan: ppg_tile netlist at $(CHECK_STAGE), scan_en changed with the clocks running"
 	@$(CHECK_RUN) --expect "failed chains: 2 3 4 5" $(CHECKS)/ppg_tile/scan_$(CHECK_STAGE)_unparked.log $(CHECK_TIMEOUT) \
 	    $(call check_sim,$(CHECKS)/ppg_tile/scan.f,ppg_scan_tile_tb) +chains=$(CHECKS)/ppg_tile/chains.spec +unparked
+	@echo "scan: ppg_tile netlist at $(CHECK_STAGE), scan_en lowered with ring_clk running"
+	@$(CHECK_RUN) --expect "failed chains: 6 7" $(CHECKS)/ppg_tile/scan_$(CHECK_STAGE)_ring_running.log $(CHECK_TIMEOUT) \
+	    $(call check_sim,$(CHECKS)/ppg_tile/scan.f,ppg_scan_tile_tb) +chains=$(CHECKS)/ppg_tile/chains.spec +ring_running
 
 check-scan-top: $(CELL_MODELS) $(CHECKS)/ppg_tile/$(CHECK_STAGE).v $(CHECKS)/ppg_top/$(CHECK_STAGE).v \
         $(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec $(SCAN_BENCH) tb/scan/ppg_scan_top_tb.sv

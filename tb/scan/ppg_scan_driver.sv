@@ -25,6 +25,7 @@ module ppg_scan_driver (
     int unsigned seed;
     int unsigned phase_state [4];
     bit          unparked;
+    bit          ring_running;
 
     // Per chain: bits on scan_in and scan_out, one per shift cycle
     logic        loaded [8][$];
@@ -122,6 +123,25 @@ module ppg_scan_driver (
         park();
     endtask
 
+    // A scan_en fall at 2.5 ns into the second of three ring_clk periods,
+    // with the shift clocks and clk parked
+    task automatic clear_scan_enable_ring_running();
+        park();
+        for (int cycle = 0; cycle < 3; cycle++) begin
+            ring_clk = 1'b1;
+            if (cycle == 1) begin
+                #(PHASE_STEP);
+                scan_en = 1'b0;
+                #(PERIOD / 2 - PHASE_STEP);
+            end else begin
+                #(PERIOD / 2);
+            end
+            ring_clk = 1'b0;
+            #(PERIOD / 2);
+        end
+        park();
+    endtask
+
     // Capture pulses of the clock controller, one on each clock
     task automatic capture();
         clk = 1'b1;
@@ -204,7 +224,7 @@ module ppg_scan_driver (
     endfunction
 
     // One load, capture and unload; the first pass keeps its captured bits
-    task automatic pass(bit first, bit parked);
+    task automatic pass(bit first, bit parked_rise, bit parked_fall);
         set_scan_enable(1'b1);
         shift(longest + MARGIN);
         for (int chain = 0; chain < 8; chain++) begin
@@ -216,9 +236,13 @@ module ppg_scan_driver (
             end
         end
 
-        set_scan_enable(1'b0);
+        if (parked_fall) begin
+            set_scan_enable(1'b0);
+        end else begin
+            clear_scan_enable_ring_running();
+        end
         capture();
-        if (parked) begin
+        if (parked_rise) begin
             set_scan_enable(1'b1);
         end else begin
             set_scan_enable_unparked(1'b1);
@@ -261,6 +285,7 @@ module ppg_scan_driver (
         seed = 1;
         void'($value$plusargs("seed=%d", seed));
         unparked = $test$plusargs("unparked");
+        ring_running = $test$plusargs("ring_running");
         read_chains();
         for (int chain = 0; chain < 8; chain++) begin
             errors[chain] = 0;
@@ -271,9 +296,9 @@ module ppg_scan_driver (
         // The second pass loads the first pass's data again, so both
         // captures start from the same state
         seed_phases();
-        pass(1'b1, 1'b1);
+        pass(1'b1, 1'b1, 1'b1);
         seed_phases();
-        pass(1'b0, !unparked);
+        pass(1'b0, !unparked, !ring_running);
 
         for (int chain = 0; chain < 8; chain++) begin
             $display("chain %0d phase %0d length %0d inversions %0d: %s (%0d bad bits; capture changed %0d, %0d unknown)",
