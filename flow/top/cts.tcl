@@ -21,6 +21,32 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CORE MUXES BY THEIR SRAMS
+# Clock group N serves column N: its sequencers, its two SRAMs and its part
+# of the spine. Placement leaves the muxes by the clock ports, which would
+# root each group's tree at the west end and leave no branch early enough
+# for the SRAMs far along the spine. Each mux moves to the middle of its two
+# SRAMs' clock pins, so that its group's tree starts there.
+set dbu [$block getDbUnitsPerMicron]
+for {set group 0} {$group < 4} {incr group} {
+    set pins_x 0
+    set pins_y 0
+    foreach lane [list $group [expr {$group + 4}]] {
+        lassign [[[$block findInst u_sram$lane/u_ram] findITerm clk] getAvgXY] ok pin_x pin_y
+        incr pins_x $pin_x
+        incr pins_y $pin_y
+    }
+    set mux_x [expr {$pins_x / 2}]
+    set mux_y [expr {$pins_y / 2}]
+    foreach cell {u_select u_select_inverter} {
+        set inst [$block findInst u_core_clock_mux$group/$cell]
+        $inst setLocation $mux_x $mux_y
+        $inst setPlacementStatus PLACED
+    }
+    puts [format "core mux %d at (%.1f, %.1f) um" $group [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]]
+}
+detailed_placement
+
 # CLOCK TREE
 # clk reaches the tiles' clock pins directly and the top's registers through
 # the four core muxes; the builder balances both against the insertion delay
@@ -36,8 +62,10 @@ estimate_parasitics -placement
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM is clocked about 60 ps ahead of the registers of clk, so that its
 # 50 ps input hold is paid from the setup slack of the paths into it instead
-# of by hold buffers. Its pin joins the net of its own branch whose arrival,
-# averaged over both corners, best gives that lead, nearer nets preferred.
+# of by hold buffers. The branch below a core mux is shallow, and the SRAM's
+# long clock wire slows any tree net that it joins, so each SRAM gets a clock
+# buffer of its own. The buffer stands by the driver of the branch net that
+# gives the lead and carries the long wire itself.
 proc pin_arrival {pin clock} {
     set head "($clock ^) r "
     set found {}
@@ -96,58 +124,107 @@ dict for {corner pins} [::clock_arrival::sinks clk] {
     dict set register_mean $corner [::clock_arrival::mean $pins]
 }
 set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set index 0
 foreach {sram root_name} $srams {
     set clock_pin [$sram findITerm clk]
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer$index]
+    set sram_net [odb::dbNet_create $block sram_clock$index]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm Y] connect $sram_net
+    $clock_pin connect $sram_net
+    set buffer_input [$buffer findITerm A]
+    incr index
+
+    # Branch nets driven within 80 um of the SRAM's clock pin, and the
+    # branch's root, are tried with the buffer by their driver.
     lassign [$clock_pin getAvgXY] ok sram_x sram_y
-    set ranked {}
+    set tried {}
     foreach net [branch_nets [$block findNet $root_name]] {
-        set driver [net_driver_pin $net]
-        set driver_name "[string map {\\ ""} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"
-        set arrival [pin_arrival $driver_name clk]
-        if {[dict size $arrival] != 2} {
+        if {[string match sram_clock* [$net getName]]} {
             continue
         }
-        set gap 0.0
-        foreach corner {slow fast} {
-            set gap [expr {$gap + ([dict get $register_mean $corner] - [dict get $arrival $corner]) / 2}]
-        }
-        lassign [$driver getAvgXY] ok driver_x driver_y
+        lassign [[net_driver_pin $net] getAvgXY] ok driver_x driver_y
         set distance [expr {(abs($driver_x - $sram_x) + abs($driver_y - $sram_y)) / double($dbu)}]
-        lappend ranked [list [expr {abs($gap - $sram_lead) + 0.2 * $distance}] $net]
+        if {$distance < 80.0 || [$net getName] eq $root_name} {
+            lappend tried $net
+        }
     }
-
-    # The SRAM's own pin and wire move the arrival, so the five best nets
-    # are tried and the one whose lead comes closest is kept
     set best ""
     set best_error 1e12
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 4] {
-        set net [lindex $candidate 1]
-        if {[$clock_pin getNet] ne "NULL" && [$clock_pin getNet] ne ""} {
-            $clock_pin disconnect
+    set best_lead 0.0
+    foreach net $tried {
+        if {[$buffer_input getNet] ne "NULL" && [$buffer_input getNet] ne ""} {
+            $buffer_input disconnect
         }
-        $clock_pin connect $net
+        $buffer_input connect $net
+        lassign [[net_driver_pin $net] getAvgXY] ok driver_x driver_y
+        $buffer setLocation $driver_x $driver_y
+        $buffer setPlacementStatus PLACED
         estimate_parasitics -placement
         lassign [sram_lead $sram $register_mean] slow fast
-        set error [expr {abs(($slow + $fast) / 2 - $sram_lead)}]
+        set lead [expr {($slow + $fast) / 2}]
+        # A lead short of the plan can't be mended, one beyond it can by
+        # delay buffers, so the shortest lead beyond the plan is preferred
+        set error [expr {$lead >= $sram_lead - 10.0 ? $lead - $sram_lead : 1000.0 + $sram_lead - $lead}]
         if {$error < $best_error} {
             set best $net
             set best_error $error
+            set best_lead $lead
         }
     }
-    $clock_pin disconnect
-    $clock_pin connect $best
-    puts "[$sram getName] clock on [$best getName]"
+    $buffer_input disconnect
+    $buffer_input connect $best
+    lassign [[net_driver_pin $best] getAvgXY] ok driver_x driver_y
+    $buffer setLocation $driver_x $driver_y
+
+    # Where even the nearest nets lead by too much, delay buffers go in
+    # ahead of the SRAM's buffer, one at a time, while each brings the lead
+    # closer to the plan's
+    set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set step 0
+    while {$best_lead > $sram_lead + 10.0 && $step < 16} {
+        set delay [odb::dbInst_create $block $delay_master sram_clock_delay[expr {$index - 1}]_$step]
+        set delay_net [odb::dbNet_create $block sram_clock[expr {$index - 1}]_$step]
+        $delay_net setSigType CLOCK
+        set feed [$buffer_input getNet]
+        $buffer_input disconnect
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $delay_net
+        $buffer_input connect $delay_net
+        $delay setLocation $driver_x $driver_y
+        $delay setPlacementStatus PLACED
+        estimate_parasitics -placement
+        lassign [sram_lead $sram $register_mean] slow fast
+        set lead [expr {($slow + $fast) / 2}]
+        if {abs($lead - $sram_lead) >= abs($best_lead - $sram_lead)} {
+            $buffer_input disconnect
+            [$delay findITerm A] disconnect
+            [$delay findITerm Y] disconnect
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $delay_net
+            $buffer_input connect $feed
+            break
+        }
+        set best_lead $lead
+        incr step
+    }
+    puts [format "%s clock buffered from %s through %d delay buffers, %.1f ps ahead" \
+        [$sram getName] [$best getName] $step $best_lead]
 }
 
 estimate_parasitics -placement
 set channel [open $out/cts.sram_clock.txt w]
+set index 0
 foreach {sram root_name} $srams {
-    set line "[$sram getName]/clk on [[[$sram findITerm clk] getNet] getName]:"
+    set buffer [$block findInst sram_clock_buffer$index]
+    set line "[$sram getName]/clk by [$buffer getName] from [[[$buffer findITerm A] getNet] getName]:"
     foreach corner {slow fast} lead [sram_lead $sram $register_mean] {
         append line [format " %s %.1f ps ahead" $corner $lead]
     }
     puts "sram clock $line"
     puts $channel $line
+    incr index
 }
 close $channel
 

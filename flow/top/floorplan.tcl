@@ -120,11 +120,30 @@ for {set column 0} {$column < 4} {incr column} {
 tapcell -distance $kit_tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
     -halo_width_x 2.16 -halo_width_y 1.08
 
+# BUMPS
+# The bumps sit at 50 um pitch over the die, centred on it, in columns that
+# alternate VDD and VSS. Each column lies on an M9 strap of its net, and each
+# bump feeds its strap over its 16 um pad.
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
+set bump_rows [expr {int(($die_height - $bump_pad) / $bump_pitch) + 1}]
+set bump_x0 [expr {$die_width / 2 - $bump_pitch * ($bump_columns - 1) / 2}]
+set bump_y0 [expr {$die_height / 2 - $bump_pitch * ($bump_rows - 1) / 2}]
+set bumps {}
+for {set column 0} {$column < $bump_columns} {incr column} {
+    set net [expr {$column % 2 ? "VSS" : "VDD"}]
+    for {set row 0} {$row < $bump_rows} {incr row} {
+        lappend bumps $net [expr {$bump_x0 + $bump_pitch * $column}] [expr {$bump_y0 + $bump_pitch * $row}]
+    }
+}
+
 # POWER GRID
 # Rails on M1 and M2 and straps on M5 and M6 serve the spine's cells. M7
 # straps run over the whole die and meet the tiles' M6 pins; M8 and M9 carry
-# power only, as meshes under the 50 um bump array, each net every 50 um.
-# Via cut pitches keep the V6 and V8 arrays within the kit's spacing.
+# power only. M8 runs each net every 50 um, and M9 lies under the bump
+# columns, each net every 100 um. Via cut pitches keep the V6 and V8 arrays
+# within the kit's spacing.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -136,7 +155,11 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0
+set m9_width 3.2
+foreach net {VDD VSS} first [list $bump_x0 [expr {$bump_x0 + $bump_pitch}]] {
+    add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -pitch [expr {2 * $bump_pitch}] \
+        -offset [expr {$first - $core_margin}]
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -150,6 +173,89 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name srams -macro -cells fakeram_256x64 -halo {2.16 1.08 2.16 1.08}
 add_pdn_connect -grid srams -layers {M4 M5}
 pdngen
+
+# Where a tile's M6 pin ends under an M7 strap, the top's grid and the
+# tiles' grid each put V6 arrays at the crossing, and the cuts of the
+# narrower ones break the cut spacing of the full array over them. A V6 via
+# that lies mostly inside a larger one of its net is removed.
+set removed 0
+foreach net_name {VDD VSS} {
+    set vias {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] && [$wire getBlockVia] ne "NULL" && [$wire getBlockVia] ne ""
+                    && [[[$wire getBlockVia] getBottomLayer] getName] eq "M6"} {
+                lappend vias $wire
+            }
+        }
+    }
+    set boxes [lmap via $vias { list $via [$via xMin] [$via yMin] [$via xMax] [$via yMax] }]
+    set inner {}
+    foreach box $boxes {
+        lassign $box via x1 y1 x2 y2
+        foreach other $boxes {
+            lassign $other other_via other_x1 other_y1 other_x2 other_y2
+            set overlap_x [expr {min($x2, $other_x2) - max($x1, $other_x1)}]
+            set overlap_y [expr {min($y2, $other_y2) - max($y1, $other_y1)}]
+            set area [expr {($x2 - $x1) * ($y2 - $y1)}]
+            if {$overlap_x > 0 && $overlap_y > 0 && 2 * $overlap_x * $overlap_y >= $area
+                    && $area < ($other_x2 - $other_x1) * ($other_y2 - $other_y1)} {
+                lappend inner $via
+                break
+            }
+        }
+    }
+    foreach via $inner {
+        odb::dbSBox_destroy $via
+        incr removed
+    }
+}
+puts "grid: $removed V6 vias inside larger ones removed"
+
+# FEED POINTS
+# Each bump must stand on an M9 strap of its own net. Its feed points for the
+# sign-off drop are three points on that strap under the pad, written as a
+# part of the sign-off configuration.
+set m9_straps {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
+                continue
+            }
+            dict lappend m9_straps $net_name [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+    }
+}
+set feed_points {VDD {} VSS {}}
+foreach {net bump_x bump_y} $bumps {
+    set found 0
+    foreach box [dict get $m9_straps $net] {
+        lassign $box x1 y1 x2 y2
+        if {[um $bump_x] >= $x1 && [um $bump_x] <= $x2 && [um [expr {$bump_y - 6}]] >= $y1 && [um [expr {$bump_y + 6}]] <= $y2} {
+            set found 1
+            break
+        }
+    }
+    if {!$found} {
+        error [format "bump %s at (%.2f, %.2f) um is on no M9 strap of its net" $net $bump_x $bump_y]
+    }
+    foreach offset {-6 0 6} {
+        dict lappend feed_points $net [format {["M9", %.3f, %.3f]} $bump_x [expr {$bump_y + $offset}]]
+    }
+}
+set channel [open $out/bumps.toml w]
+puts $channel "# Generated by the top's floorplan (flow/top/floorplan.tcl): bump feed points"
+puts $channel "# for the sign-off drop. Do not edit; make top-bumps copies it here."
+puts $channel "\[power\]"
+foreach net {VDD VSS} {
+    puts $channel "sources.$net = \["
+    puts $channel "    [join [dict get $feed_points $net] ",\n    "],"
+    puts $channel "\]"
+}
+close $channel
+puts [format "bumps %d: %d columns of %d at %.0f um pitch, from (%.2f, %.2f) um" \
+    [expr {[llength $bumps] / 3}] $bump_columns $bump_rows $bump_pitch $bump_x0 $bump_y0]
 
 # PINS
 # The DAC ports lie on the tiles' own pins at the notch edges. Every other
@@ -168,6 +274,16 @@ foreach lane {0 1 2 3 4 5 6 7} {
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         $bpin setPlacementStatus FIRM
+    }
+}
+
+# The tile's own output registers and buffers drive the DAC ports, whose pins
+# lie on the tile's. Repair would put buffers of the top between them and
+# draw wires into the corners of the notches, so their nets are left as they
+# are.
+foreach net [$block getNets] {
+    if {[string match dac* [$net getName]]} {
+        $net setDoNotTouch 1
     }
 }
 set west_pins {}
