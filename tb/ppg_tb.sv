@@ -1439,12 +1439,15 @@ module ppg_tb;
     accesses = access_count();
     park_and_set(1);
     origin = $realtime + 1.0;
+    // The shift workload's window for power: every phase shifting
+    $display("FIGURE shift_from_ns %0.1f", origin + 10.0);
     fork
       shift_phase(0, origin);
       shift_phase(1, origin);
       shift_phase(2, origin);
       shift_phase(3, origin);
     join
+    $display("FIGURE shift_to_ns %0.1f", $realtime);
     #10.0;
     scan_en = 0;
     #10.0;
