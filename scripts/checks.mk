@@ -2,7 +2,8 @@ include tools/checks.mk
 
 .PHONY: checks check-scan check-scan-tile check-scan-top check-xprop check-xprop-tile check-xprop-top \
         check-cells check-cells-tile check-cells-top check-clock check-clock-tile check-clock-top \
-        check-cases check-cases-scan check-cases-xprop check-cases-layout check-cases-run check-case-scan-good
+        check-cases check-cases-scan check-cases-xprop check-cases-layout check-cases-run check-case-scan-good \
+        check-flat check-cases-flat check-dac-ports check-cases-dac-ports
 
 CHECKS := build/checks
 CHECK_STAGE ?= place
@@ -17,7 +18,7 @@ KIT_MODELS := $(KIT)/verilog/stdcell
 KIT_CELL_LEFS := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_SRAM_LEF := $(KIT)/lef/fakeram_256x64.lef
 
-checks: check-scan check-xprop check-cells check-clock
+checks: check-scan check-xprop check-cells check-clock check-flat check-dac-ports
 
 # CELL MODELS
 # The kit models its RVT cells only. The LVT and SLVT cells behave alike, so
@@ -172,6 +173,61 @@ check-clock-top: scripts/check_clock.tcl
 	@echo "clock: ppg_top, $(CHECK_CLOCK_DB_TOP)"
 	$(call clock_run,ppg_top,$(CHECK_CLOCK_DB_TOP))
 
+# FLAT TIMING
+# The top's netlist with every tile instance expanded into the routed tile's
+# netlist and parasitics, each mode at each corner in a session of its own:
+# with several corners loaded, latencies mix. Before the top is routed,
+# FLAT_STAGE names a stage whose DEF gives the top's netlist, and the top's
+# wires then have no parasitics. Up to FLAT_UNANNOTATED_LIMIT drivers with
+# loads may lack parasitics.
+FLAT_STAGE ?= final
+FLAT_TIMEOUT ?= 600
+FLAT_UNANNOTATED_LIMIT ?= 10
+FLAT := $(CHECKS)/flat
+FLAT_TILES := u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7
+ifeq ($(FLAT_STAGE),final)
+FLAT_TOP_NETLIST := build/ppg_top/final.v
+FLAT_TOP_SPEF := build/ppg_top/final.spef
+else
+FLAT_TOP_NETLIST := $(CHECKS)/ppg_top/$(FLAT_STAGE).v
+FLAT_TOP_SPEF :=
+endif
+
+# $(call flat_inputs,TOP_NETLIST,TOP_SPEF,TILE_NETLIST,TILE_SPEF,TILES,SDC,LIMIT): the script's environment
+flat_inputs = TOP_NETLIST=$(1) TOP_SPEF=$(2) TILE_NETLIST=$(3) TILE_SPEF=$(4) TILES="$(5)" SDC=$(6) \
+    UNANNOTATED_LIMIT=$(7)
+FLAT_INPUTS = $(call flat_inputs,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),build/ppg_tile/final.v,build/ppg_tile/final.spef,$\
+    $(FLAT_TILES),constraints/ppg_top.sdc,$(FLAT_UNANNOTATED_LIMIT))
+
+check-flat: scripts/flat_timing.tcl constraints/ppg_top.sdc
+ifeq ($(FLAT_STAGE),final)
+	$(call require,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF))
+else
+	@$(MAKE) --no-print-directory $(FLAT_TOP_NETLIST) CHECK_STAGE=$(FLAT_STAGE)
+endif
+	$(call require,build/ppg_tile/final.v build/ppg_tile/final.spef)
+	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/$(FLAT_STAGE)_*.summary.txt
+	@failed=0; \
+	combined=$(FLAT)/$(FLAT_STAGE).summary.txt; \
+	: > $$combined; \
+	for mode in func capture shift; do \
+	    for corner in $(CHECK_CORNERS); do \
+	        report=$(FLAT)/$(FLAT_STAGE)_$${mode}_$$corner; \
+	        echo "flat timing: $(FLAT_STAGE) top netlist, $$mode mode, $$corner"; \
+	        $(CHECK_RUN) $$report.log $(FLAT_TIMEOUT) env MODE=$$mode CORNER=$$corner REPORT=$$report \
+	            $(FLAT_INPUTS) $(CHECK_PNR_RUN) scripts/flat_timing.tcl || failed=1; \
+	        for line in timing 'boundary setup' 'boundary hold'; do \
+	            grep -h -m1 "^$$line" $$report.summary.txt 2>/dev/null; \
+	        done; \
+	        grep -hE '^CHECK FAIL: (time-out|no result|exit status ([02-9]|[0-9]{2,}) )' $$report.log \
+	            >> $$report.summary.txt; \
+	        cat $$report.summary.txt >> $$combined; \
+	    done; \
+	done; \
+	echo "flat timing: $$combined"; \
+	exit $$failed
+
 # BAD INPUTS
 # Small cases under tests/cases: each unpatched case passes, and each patch
 # plants one fault that the check must report in the words of the patch's
@@ -186,7 +242,7 @@ endef
 
 expect_of = $(shell sed -n 's/^expect: //p' $(1))
 
-check-cases: check-cases-scan check-cases-xprop check-cases-layout check-cases-run
+check-cases: check-cases-scan check-cases-xprop check-cases-layout check-cases-flat check-cases-dac-ports check-cases-run
 
 SCAN_CASE := tests/cases/scan
 
@@ -258,6 +314,48 @@ check-cases-layout:
 	@$(CHECK_RUN) --expect "no clock tree yet" $(CASES)/layout/clock.log $(CHECK_TIMEOUT) \
 	    env DESIGN=ppg_tile OUT=build/ppg_tile DB=$(LAYOUT_CASE)/tile.def MODE=func CORNER=SS REPORT_DIR=$(CASES)/layout \
 	    $(CHECK_PNR_RUN) scripts/check_clock.tcl
+
+# DAC PORTS
+# Sign-off's port-buffer check reads the tile as a timing view. This one
+# reads both layouts: each top DAC port lies on its tile's pin alone, and
+# each tile DAC port is driven by a buffer.
+check-dac-ports: scripts/check_dac_ports.py
+	$(call require,build/ppg_top/$(CHECK_STAGE).def build/ppg_tile/$(CHECK_STAGE).def)
+	@$(CHECK_RUN) $(CHECKS)/ppg_top/dac_ports_$(CHECK_STAGE).log 120 \
+	    $(PYTHON) scripts/check_dac_ports.py build/ppg_top/$(CHECK_STAGE).def build/ppg_tile/$(CHECK_STAGE).def
+
+DAC_CASE := tests/cases/dac_ports
+
+check-cases-dac-ports: scripts/check_dac_ports.py
+	@echo "case: DAC ports, $(DAC_CASE) as generated"
+	@$(CHECK_RUN) $(CASES)/dac_ports/good.log 60 $(PYTHON) scripts/check_dac_ports.py $(DAC_CASE)/top.def $(DAC_CASE)/tile.def
+	@for patch in $(sort $(wildcard $(DAC_CASE)/*.patch)); do \
+	    copy=$(CASES)/dac_ports/$$(basename $$patch .patch); \
+	    echo "case: DAC ports, $$patch"; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r $(DAC_CASE)/. $$copy/; \
+	    patch -s -p1 -d $$copy < $$patch || { echo "CHECK FAIL: $$patch does not apply"; exit 1; }; \
+	    $(CHECK_RUN) --expect "$$(sed -n 's/^expect: //p' $$patch)" $$copy.log 60 \
+	        $(PYTHON) scripts/check_dac_ports.py $$copy/top.def $$copy/tile.def || exit 1; \
+	done
+
+FLAT_CASE := tests/cases/flat
+FLAT_CASE_PATCHES := $(sort $(wildcard $(FLAT_CASE)/*.patch))
+
+# $(call flat_case,FOLDER,LOG[,EXPECT]): flat timing of a case folder, functional mode at SS
+flat_case = $(CHECK_RUN) $(if $(3),--expect "$(3)") $(2) 120 env MODE=func CORNER=SS REPORT=$(basename $(2)) \
+    $(call flat_inputs,$(1)/top.v,$(1)/top.spef,$(1)/tile.v,$(1)/tile.spef,u_lane0 u_lane1,$(1)/top.sdc,0) \
+    $(CHECK_PNR_RUN) scripts/flat_timing.tcl
+
+check-cases-flat:
+	@echo "case: flat timing, $(FLAT_CASE) as generated"
+	@$(call flat_case,$(FLAT_CASE),$(CASES)/flat/good.log)
+	@for patch in $(FLAT_CASE_PATCHES); do \
+	    copy=$(CASES)/flat/$$(basename $$patch .patch); \
+	    echo "case: flat timing, $$patch"; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r $(FLAT_CASE)/. $$copy/; \
+	    patch -s -p1 -d $$copy < $$patch || { echo "CHECK FAIL: $$patch does not apply"; exit 1; }; \
+	    $(call flat_case,$$copy,$$copy.log,$$(sed -n 's/^expect: //p' $$patch)) || exit 1; \
+	done
 
 # A check that cannot run fails: a time limit, a simulator that is missing,
 # and a stage whose DEF is missing
