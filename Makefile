@@ -216,7 +216,7 @@ ci-flow: $(TILE)/place.odb
 # go side by side, each on half the cores.
 SIGNOFF := signoff
 SIGNOFF_THREADS := 7
-CI_SIGNOFF_CHECKS := lock design bench mutants
+CI_SIGNOFF_CHECKS := lock design bench coverage mutants
 CI_STEPS := ci-signoff ci-flow ci-equiv ci-top-flow ci-early-tile ci-early-top \
             ci-floorplan check-selftest
 .PHONY: ci $(CI_STEPS) ci-signoff-tile ci-signoff-top check-floorplan ci-commands
@@ -267,6 +267,20 @@ check-floorplan ci-floorplan: $(TILE)/place.odb $(TOP)/place.odb $(TILE)/ppg_til
 
 check-selftest:
 	bash scripts/check_selftest.sh
+
+# SIGN-OFF OF BOTH LEVELS
+# Every level from its sources to GDS and views, the whole sign-off of the
+# tile and then of the top, which needs the tile's verdict, and the project's
+# own checks on the final netlists. One whole sign-off runs at a time.
+.PHONY: signoff signoff-tile signoff-top
+signoff: signoff-top
+	$(MAKE) --no-print-directory checks check-bumps CHECK_STAGE=final
+
+signoff-tile: tile-views tile-final
+	$(call signoff_run,signoff/ppg_tile.toml,build/signoff/ppg_tile,)
+
+signoff-top: signoff-tile top-final
+	$(call signoff_run,signoff/ppg_top.toml,build/signoff/ppg_top,)
 
 # Commands that CI takes from the machine
 ci-commands:
