@@ -93,6 +93,18 @@ set test_inputs [get_ports {scan_mode scan_en}]
 # on the tiles' own pins, so their 400 after the mean clock arrival is the
 # tiles' output delay seen again here.
 
+# The top's own registers of a clock; the tiles and SRAMs are timed at
+# their pins against their own clocks
+proc own_registers {clock} {
+    set found {}
+    foreach cell [all_registers -clock $clock] {
+        if {![get_property $cell is_macro]} {
+            lappend found $cell
+        }
+    }
+    return $found
+}
+
 # PORTS IN FUNCTIONAL AND CAPTURE MODE
 if {$func_clocks} {
     set core [at_mean_arrival clk]
@@ -111,8 +123,24 @@ if {$func_clocks} {
 if {$mode in {func capture}} {
     set_input_delay {*}$core -max 500 $test_inputs
     set_input_delay {*}$core -min 0 $test_inputs
-    set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
-    set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+
+    # The tester holds scan_in still outside shift, and only the register
+    # that begins the chain takes it. A chain that begins in the register
+    # node's ring side is timed against ring_clk, with the host port's
+    # budget, and the others against clk.
+    set ring_starts [own_registers ring_clk]
+    foreach port [get_ports {scan_in[*]}] {
+        set reference $core
+        set budget 500
+        foreach cell [get_fanout -from $port -endpoints_only -only_cells -flat] {
+            if {$cell in $ring_starts} {
+                set reference $ring
+                set budget 5000
+            }
+        }
+        set_input_delay {*}$reference -max $budget $port
+        set_input_delay {*}$reference -min 0 $port
+    }
     set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
     set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 }
@@ -162,15 +190,6 @@ if {$mode eq "shift"} {
 # the two clocks. The tiles and SRAMs are left out: their pins are timed
 # against their own clocks. In shift mode both clocks stop and nothing
 # crosses.
-proc own_registers {clock} {
-    set found {}
-    foreach cell [all_registers -clock $clock] {
-        if {![get_property $cell is_macro]} {
-            lappend found $cell
-        }
-    }
-    return $found
-}
 if {$func_clocks} {
     set core_registers [own_registers clk]
     set ring_registers [own_registers ring_clk]

@@ -45,6 +45,11 @@ for {set group 0} {$group < 4} {incr group} {
     }
     puts [format "core mux %d at (%.1f, %.1f) um" $group [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]]
 }
+
+# PORT BUFFERS
+# Every port that switches meets a buffer first, as at the tile. The DAC
+# ports are left out: their nets are the tiles' own, untouched at the top.
+buffer_ports -inputs -outputs
 detailed_placement
 
 # CLOCK TREE
