@@ -40,34 +40,39 @@ reason = "scan flops and chains are inserted after the floorplan"
 # STRUCTURE
 [[allow]]
 what = "latch"
-names = ["u_lockup*.u_latch", "u_lane*.u_lockup*.u_latch"]
-reason = "a lockup latch ends each scan chain of the top and of each tile, transparent while the chain's shift phase is low"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the registers need only scan_en; scan_mode stays on the tester port that every level carries"
+names = ["u_lockup*.u_latch"]
+reason = "a lockup latch ends the top's segment of each scan chain, transparent while the chain's shift phase is low"
 
 # CLOCK-DOMAIN CROSSINGS
-# The register node of the top and the ring node of each tile carry the same
-# hold and snapshot logic.
+# Crossings inside the tiles are judged by the tile's own sign-off.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_top_regs.u_hold.request", "u_top_regs.u_hold.acknowledge", "u_top_regs.u_hold.core_loaded", "u_top_regs.u_snapshot.acknowledge", "u_top_regs.u_snapshot.answer",
-        "u_lane*.u_ring_node.u_hold.request", "u_lane*.u_ring_node.u_hold.acknowledge", "u_lane*.u_ring_node.u_hold.core_loaded", "u_lane*.u_ring_node.u_snapshot.acknowledge", "u_lane*.u_ring_node.u_snapshot.answer"]
+from = ["u_top_regs.u_hold.request", "u_top_regs.u_hold.acknowledge", "u_top_regs.u_hold.core_loaded", "u_top_regs.u_snapshot.acknowledge", "u_top_regs.u_snapshot.answer"]
 reason = "request, acknowledge, reload and snapshot toggles, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_top_regs.held_*", "u_lane*.u_ring_node.held_*"]
-to = ["u_top_regs.u_hold.core_copy", "u_lane*.u_ring_node.u_hold.core_copy"]
+from = ["u_top_regs.held_*"]
+to = ["u_top_regs.u_hold.core_copy"]
 reason = "held copies stay unchanged until the acknowledge returns; the core loads them on the edge of the synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_top_regs.u_snapshot.snapshot", "u_lane*.u_ring_node.u_snapshot.snapshot"]
-to = ["u_top_regs.u_snapshot.status_ring", "u_lane*.u_ring_node.u_snapshot.status_ring"]
+from = ["u_top_regs.command_start", "u_top_regs.command_stop", "u_top_regs.command_load", "u_top_regs.held_load_lane", "u_top_regs.held_load_address", "u_top_regs.load_data_low", "u_top_regs.load_data_high"]
+to = ["u_top_regs.start_pulse", "u_top_regs.stop_pulse", "u_top_regs.load_command", "u_top_regs.load_lane", "u_top_regs.load_address", "u_top_regs.load_data"]
+reason = "the one-shot commands and the SRAM load's lane, address and data are held on the ring side until the acknowledge returns; the core takes them on the edge of the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_regs.u_snapshot.snapshot"]
+to = ["u_top_regs.u_snapshot.status_ring"]
 reason = "the core holds the status snapshot until the ring side has copied it on the edge of the synchronized answer toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_master.host_out_data", "u_top_regs.u_port.ring_out_data"]
+to = ["u_lockup*.u_latch"]
+reason = "scan path only: the lockup latch passes shift data from the last ring register of the top's segment, and its output reaches only scan inputs, which scan_en holds deselected outside shift"
 
 # POWER
 # The workload's steady state, after the configuration over the ring

@@ -1,0 +1,21 @@
+name,figure,value
+ppg_tile,bench_dac_samples_per_cycle,8
+ppg_tile,bench_lane_latency_spread_cycles,0
+ppg_tile,bench_read_to_dac_cycles,20
+ppg_tile,bench_shift_from_ns,167.1
+ppg_tile,bench_shift_to_ns,82084.6
+ppg_tile,bench_workload_from_ns,6469.5
+ppg_tile,bench_workload_to_ns,9469.5
+ppg_tile,cell_area_um2,3569.05
+ppg_tile,core_area_um2,7982.84
+ppg_tile,die_area_um2,8398.08
+ppg_tile,excepted_endpoints,1076
+ppg_tile,exceptions,13
+ppg_tile,hold_slack_ns,0.011794
+ppg_tile,max_delays_ns,1
+ppg_tile,period_ns,1
+ppg_tile,power_mw,13.5857
+ppg_tile,setup_slack_ns,0.034831
+ppg_tile,synth_cells,21430
+ppg_tile,timed_endpoints,28083
+ppg_tile,wire_length_um,97407.7
