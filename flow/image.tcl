@@ -14,9 +14,10 @@ if {$design eq "ppg_top"} {
 }
 read_def $out/$stage.def
 
-# Straps and rails hide the cells
+# Straps and rails hide the cells, and fill hides the logic
 set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution [expr {$design eq "ppg_top" ? 0.12 : 0.1}] {*}$hidden $out/$stage.png
+lappend hidden -display_option [list "Instances/Physical/Fill cell" false]
+save_image -resolution [expr {$design eq "ppg_top" ? 0.24 : 0.1}] {*}$hidden $out/$stage.png
