@@ -39,6 +39,6 @@ reason = "scan flops and chains are inserted after the floorplan"
 
 [power]
 mode = "shift"
-workload = "test=shift"
+workload = "test=shift +ring_period_ns=10"
 from_ns = "shift_from_ns"
 to_ns = "shift_to_ns"

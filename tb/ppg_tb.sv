@@ -1117,6 +1117,11 @@ module ppg_tb;
 
   // BRING-UP
   task automatic bring_up(real ring_ns);
+    real forced_ns;
+    // A power workload can hold the ring clock at its signed-off period
+    if ($value$plusargs("ring_period_ns=%f", forced_ns)) begin
+      ring_ns = forced_ns;
+    end
     ring_period = ring_ns;
     rst_n = 0;
     ring_rst_n = 0;
