@@ -248,7 +248,10 @@ ci-signoff-top:
 
 ci-equiv: $(TILE)/equiv/verdict.txt
 
-ci-top-flow: $(TOP)/place.odb
+# The top through routing to GDS, its bump feed points against the sign-off
+# configuration, and its DAC ports on the tiles' pins
+ci-top-flow: $(TOP)/final.odb $(TOP)/final.gds
+	$(MAKE) --no-print-directory check-bumps check-dac-ports CHECK_STAGE=final
 
 ci-early-tile: $(TILE)/place.odb
 	$(call signoff_run,signoff/ppg_tile.toml,build/signoff/ci_tile_early,--early $(TILE)/place.def)

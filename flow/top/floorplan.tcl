@@ -122,8 +122,8 @@ tapcell -distance $kit_tap_distance -tapcell_master $kit_tap_cell -endcap_master
 
 # BUMPS
 # The bumps sit at 50 um pitch over the die, centred on it, in columns that
-# alternate VDD and VSS. Each column lies on an M9 strap of its net, and each
-# bump feeds its strap over its 16 um pad.
+# alternate VDD and VSS. Each column lies over M9 straps of its net, and each
+# bump feeds them over its 16 um pad.
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
@@ -141,9 +141,10 @@ for {set column 0} {$column < $bump_columns} {incr column} {
 # POWER GRID
 # Rails on M1 and M2 and straps on M5 and M6 serve the spine's cells. M7
 # straps run over the whole die and meet the tiles' M6 pins; M8 and M9 carry
-# power only. M8 runs each net every 50 um, and M9 lies under the bump
-# columns, each net every 100 um. Via cut pitches keep the V6 and V8 arrays
-# within the kit's spacing.
+# power only. M8 is nearly a plane at its widest straps, each net 2 um wide
+# every 6 um, so that no current runs far on the thin M7. M9 lies under the
+# bump columns as two 2 um straps 5 um apart, each net every 100 um. Via cut
+# pitches keep the V6 and V8 arrays within the kit's spacing.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -154,11 +155,14 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0
-set m9_width 3.2
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+set m9_width 2.0
+set m9_offsets {-2.5 2.5}
 foreach net {VDD VSS} first [list $bump_x0 [expr {$bump_x0 + $bump_pitch}]] {
-    add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -pitch [expr {2 * $bump_pitch}] \
-        -offset [expr {$first - $core_margin}]
+    foreach offset $m9_offsets {
+        add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -pitch [expr {2 * $bump_pitch}] \
+            -offset [expr {$first + $offset - $core_margin}]
+    }
 }
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -213,9 +217,9 @@ foreach net_name {VDD VSS} {
 puts "grid: $removed V6 vias inside larger ones removed"
 
 # FEED POINTS
-# Each bump must stand on an M9 strap of its own net. Its feed points for the
-# sign-off drop are three points on that strap under the pad, written as a
-# part of the sign-off configuration.
+# Each bump's pad must cover an M9 strap of its own net. Its feed points for
+# the sign-off drop are three points on each of its column's straps under
+# the pad, written as a part of the sign-off configuration.
 set m9_straps {VDD {} VSS {}}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -232,16 +236,23 @@ foreach {net bump_x bump_y} $bumps {
     set found 0
     foreach box [dict get $m9_straps $net] {
         lassign $box x1 y1 x2 y2
-        if {[um $bump_x] >= $x1 && [um $bump_x] <= $x2 && [um [expr {$bump_y - 6}]] >= $y1 && [um [expr {$bump_y + 6}]] <= $y2} {
+        set strap_x [expr {($x1 + $x2) / 2.0 / $dbu}]
+        if {abs($strap_x - $bump_x) < $bump_pad / 2 && [um [expr {$bump_y - 6}]] >= $y1 && [um [expr {$bump_y + 6}]] <= $y2} {
             set found 1
             break
         }
     }
     if {!$found} {
-        error [format "bump %s at (%.2f, %.2f) um is on no M9 strap of its net" $net $bump_x $bump_y]
+        set spans [lmap box [dict get $m9_straps $net] {
+            format "%.2f-%.2f" [expr {[lindex $box 0] / double($dbu)}] [expr {[lindex $box 2] / double($dbu)}]
+        }]
+        error [format "bump %s at (%.2f, %.2f) um is on no M9 strap of its net (straps at x %s um)" \
+            $net $bump_x $bump_y [join [lsort -unique $spans] ", "]]
     }
-    foreach offset {-6 0 6} {
-        dict lappend feed_points $net [format {["M9", %.3f, %.3f]} $bump_x [expr {$bump_y + $offset}]]
+    foreach strap $m9_offsets {
+        foreach offset {-6 0 6} {
+            dict lappend feed_points $net [format {["M9", %.3f, %.3f]} [expr {$bump_x + $strap}] [expr {$bump_y + $offset}]]
+        }
     }
 }
 set channel [open $out/bumps.toml w]
