@@ -32,10 +32,10 @@ lib = { slow = "build/ppg_tile/ppg_tile_SS.lib", typical = "build/ppg_tile/ppg_t
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_lockup*/u_latch/D" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after the floorplan"
+reason = "scan flops and chains are inserted after the floorplan; the chain entry latches take scan_in in the RTL and the end of the top's segment once stitched, and feed only scan inputs"
 
 # STRUCTURE
 [[allow]]
