@@ -1408,17 +1408,24 @@ module ppg_tb;
     end
   endtask
 
-  function automatic int chain_length(int chain);
+  // The kit's scan flop has only an inverted output, so a chain with an odd
+  // number of flops returns its input inverted. Either polarity is taken,
+  // and the inverted one is reported.
+  function automatic int chain_length(int chain, output bit inverted);
     int total = chain_out[chain].size();
     for (int length = 1; length < total - SHIFT_WINDOW; length++) begin
       bit same = 1;
-      for (int index = total - SHIFT_WINDOW; index < total && same; index++) begin
-        same = chain_out[chain][index] == chain_in[chain][index - length];
+      bit opposite = 1;
+      for (int index = total - SHIFT_WINDOW; index < total && (same || opposite); index++) begin
+        same = same && chain_out[chain][index] == chain_in[chain][index - length];
+        opposite = opposite && chain_out[chain][index] != chain_in[chain][index - length];
       end
-      if (same) begin
+      if (same || opposite) begin
+        inverted = opposite && !same;
         return length;
       end
     end
+    inverted = 0;
     return -1;
   endfunction
 
@@ -1460,8 +1467,13 @@ module ppg_tb;
       fail($sformatf("%0d SRAM accesses during shift", access_count() - accesses));
     end
     for (int chain = 0; chain < 8; chain++) begin
-      int length = chain_length(chain);
-      $display("chain %0d: %0d shift cycles from scan_in to scan_out", chain, length);
+      bit inverted;
+      int length = chain_length(chain, inverted);
+      if (inverted) begin
+        $display("chain %0d: %0d shift cycles from scan_in to scan_out, inverted", chain, length);
+      end else begin
+        $display("chain %0d: %0d shift cycles from scan_in to scan_out", chain, length);
+      end
       if (length < 0) begin
         fail($sformatf("chain %0d: scan_out does not follow scan_in", chain));
       end
