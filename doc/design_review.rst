@@ -28,8 +28,9 @@ R5  A reset of one domain alone replays or loses high     Edge registers follow 
     the last ring write                                   core accesses refused in reset; every core   ``ring_reset``: each reset alone in mid-
                                                           copy reloaded after                          traffic and an access in the first cycle
                                                                                                        after
-R6  The top's ``scan_out`` ends on a lockup      medium   Each top chain ends on one more top register shift-mode sign-off timing of the routed open: the top is
-    latch and misses a 5 ns budget                        by the pin                                   top                                      placed, not routed
+R6  The top's ``scan_out`` ends on a lockup      medium   Each top chain ends on one more top register shift-mode sign-off timing of the routed closed: slack passes
+    latch and misses a 5 ns budget                        by the pin                                   top                                      in shift at SS, TT and
+                                                                                                                                                FF (so_top_timing)
 R7  PRBS13Q (8,191 symbols) needs two words in   medium   Length in symbols; the sequencer keeps word  bench run ``loops``: PRBS13Q looped      closed
     some beats and falls behind at 4 GBd                  0 and the last word, one read a group at     three times at 4 GBd
                                                           most
@@ -38,14 +39,19 @@ R8  A global start overtakes an earlier tile     medium   The top's node is last
 R9  58% utilization sized before scan puts the   high     58% measured on the routed tile over the L;  utilization of the routed tile (``make   closed
     routed tile at 70 to 80%                              L sized from the scan netlist with an        tile-final``, 57.1%); CI floorplan check
                                                           allowance for tree and repair                on the placed tile
-R10 SRAM input hold takes 6 to 10% of the top's  medium   SRAM clock pins on the register tree with an hold-buffer script at each level         open: the top's tree
-    area in hold buffers                                  early arrival                                                                         needs 5.37% hold
-                                                                                                                                                buffers, but its SRAM
-                                                                                                                                                clocks do not yet lead
-                                                                                                                                                by 60 ps
-R11 The IR split was not derived from the grid   medium   0.4% tile and 2.0% top; bumps on M9 as feed  sign-off drop at each level for both     open: tile 0.179%
-                                                          points                                       workloads                                (lead_power); top and
-                                                                                                                                                shift workload not run
+R10 SRAM input hold takes 6 to 10% of the top's  medium   SRAM clock pins on the register tree with an hold-buffer script at each level,        closed: SRAM clocks
+    area in hold buffers                                  early arrival                                with the SRAM inputs' hold slack before  lead 41 to 80 ps, SRAM
+                                                                                                       repair (``make top-sram-hold``)          inputs +12.9 ps or
+                                                                                                                                                more before repair,
+                                                                                                                                                hold buffers 1.26% of
+                                                                                                                                                the routed top
+R11 The IR split was not derived from the grid   medium   0.4% tile and 2.0% top; bumps on M9 as feed  sign-off drop at each level for both     closed for the tile
+                                                          points                                       workloads, with the bump array placed    (0.179% functional,
+                                                                                                       and checked in the top's floorplan       0.020% shift) and the
+                                                                                                                                                top's functional
+                                                                                                                                                workload (1.24%); the
+                                                                                                                                                top's shift workload
+                                                                                                                                                in the run table
 S1  A slip that moves the window with the        high     The slip offset is a lasting whole-UI offset bench run ``slips``: a one-UI excess     closed
     pointer slips again every credit round trip           added to the displacement; the window stays  held for many cycles slips once
     while the displacement stays high                     where it is

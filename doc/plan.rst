@@ -424,9 +424,10 @@ Event                       Cleared                                 Kept
                             pending loads, status                   contents
 ``ring_rst_n`` alone        held copies, frames in flight,          core state and stream, until the
                             load buffer                             reload below
-After either reset ends     every node reloads all core copies from the held copies before it
-                            accepts a core access; one-shot commands (start, stop, load) are
-                            never replayed
+After either reset ends     nothing; every node reloads all core    every held copy, which the core
+                            copies from the held copies before it   copies take again; one-shot
+                            accepts a core access                   commands (start, stop, load) are
+                                                                    never replayed
 =========================== ======================================= ==================================
 
 While either reset is asserted, the receiving side's edge register follows its
@@ -531,13 +532,27 @@ its two SRAMs and sequencers, with the SRAM pins (west edge, M4) facing their
 sequencer. The first estimate of the die is 632 x 224 um. Tiles route on M1 to
 M6 and the top on M1 to M7, with M8 and M9 for power only.
 
+The outlines are fixed from RTL freeze on:
+
+============ ========== =========== ============ ==========================================
+Level        Width (um) Height (um) Area (um2)   Basis
+============ ========== =========== ============ ==========================================
+``ppg_tile`` 129.60     64.80       8,398.1      L of 6,298.6 um2 at 58% planned utilization
+                                                 (57.1% routed)
+``ppg_top``  555.36     208.68      115,892.5    the top's floorplan: four tile widths, three
+                                                 10.8 um channels, two tile heights and a
+                                                 276-row spine
+============ ========== =========== ============ ==========================================
+
 Power
 -----
 
 Bumps sit at 50 um pitch over the die, alternating VDD and VSS. The tile's grid
 is M1 and M2 rails with M5 and M6 straps, and its power pins are its M6 straps.
 The top has M7 straps onto the tiles' M6 pins and M8 and M9 meshes fed at the
-bumps. The limit of 3% static drop at 1.25 times each mode's peak power is 2.4%
+bumps. The bumps form 11 columns of 4 at 50 um pitch, centred on the die, the
+columns alternating VDD and VSS. M9 runs under each column as two 2 um
+straps, and M8 carries each net at 2 um every 6 um. The limit of 3% static drop at 1.25 times each mode's peak power is 2.4%
 at the peak itself. We give 0.4% to the tile (from its M6 pins) and 2.0% to the
 top (from the bumps to the tile pins and the top's own cells). The functional
 peak is PRBS31 at 4 GBd with all four jitter sources at full amplitude, and the

@@ -1,7 +1,7 @@
 CI checks and what they were seen to fail on
 ============================================
 
-``make ci`` runs nine steps in order and stops at the first that fails. Its
+``make ci`` runs its steps in order and stops at the first that fails. Its
 last line is ``N passed, M failed``. This record keeps, for every step, the
 bad input that was used to see it fail and the line that it printed, and the
 times of a run on a fresh clone.
@@ -12,13 +12,15 @@ Steps
 ================= ==================================================================
 Step              What it runs
 ================= ==================================================================
-ci-signoff-tile   sign-off ``--only lock,design,bench`` of the tile
-ci-signoff-top    the same for the top
+ci-signoff        sign-off ``--only lock,design,bench,coverage,mutants`` of the tile
+                  and of the top, side by side
 ci-flow           the tile through placement from a clean build, held to its
                   constraints in every mode
 ci-equiv          the placed, scan-stitched tile netlist against the RTL, scan held
                   off and scan outputs removed on both sides
-ci-top-flow       the tile's abstract and the top through placement
+ci-top-flow       the tile to its views and the top through routing to GDS, then
+                  ``check-bumps`` (the sign-off feed points are the floorplan's)
+                  and ``check-dac-ports`` on the final layouts
 ci-early-tile     sign-off ``--early`` on the tile's placed DEF
 ci-early-top      sign-off ``--early`` on the top's placed DEF, with the tile's
                   timing models at SS, TT and FF
@@ -27,9 +29,9 @@ check-selftest    the floorplan check on the inputs in ``tests/cases/floorplan``
 ================= ==================================================================
 
 The sign-off checks are the words of ``CI_SIGNOFF_CHECKS`` in the Makefile.
-Mutants join them once the testbench passes, by adding the word ``mutants``
-to that list. A sign-off verdict of FAIL or ERROR, or no verdict, fails the
-step; PARTIAL is what these runs give when all they ran passed.
+A sign-off verdict of FAIL or ERROR, or no verdict, fails the step; PARTIAL
+is what these runs give when all they ran passed, and OPEN when what failed
+is on the pending list.
 
 Seen to fail
 ------------
@@ -56,6 +58,14 @@ ci-equiv          one NAND2 of the netlist's copy turned into    ``equivalence: 
                   an AND2 (``u_jitter/u_random/_1071_``)         was found)
 ci-equiv          the first job, without the synthesis stages    exit 2 (no answer) after 9 minutes
                   as hints
+ci-top-flow       one feed point of the committed bump file      ``CHECK FAIL: signoff/ppg_top.bumps.toml differs from
+                  moved by 0.01 um                               the floorplan's bumps; run make top-bumps``
+ci-top-flow       the DAC case's top DEF with a buffer between   ``FAIL top net dac3_marker[0] joins [('PIN',
+                  ``u_lane3`` and its port                       'dac3_marker[0]'), ('spare0', 'Y')], not only its port
+                  (``make check-cases-dac-ports``)               and u_lane3``
+ci-top-flow       the DAC case's tile DEF with a port driven by  ``FAIL tile port dac_marker[0] is driven by
+                  a NAND2                                        [(('logic0', 'Y'), 'NAND2xp5_ASAP7_75t_R')], not by one
+                                                                 buffer``
 ci-early-tile     the tile's constraints as they stand           ``fail output_delay/func: scan_out[0], scan_out[1],
                   (the project's own state)                      scan_out[2] and 5 more: [0, 0] ns as written at SS
                                                                  (max above 0)``, the same in capture

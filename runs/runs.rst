@@ -18,6 +18,10 @@ L at 5%, lead_tile_slack    38d2d23 tile  GDS, slack checks   +34.8    0     +11
 placement on routed views   4f56f99 top   placement, ideal    +78.4    0     +11.2    n/a      n/a   n/a
 clock tree (flow figures)   4b3bde0 top   clock tree          +81.7    0     +7.3     n/a      n/a   2,548
 global route (flow figures) ed1be33 top   global route        +72.3    0     +13.0    5        n/a   n/a
+ppg_tile, whole sign-off    67a4499 tile  GDS, SIGNOFF PASS   +34.8    0     +11.8    0        0     3,569
+final (flow figures)        1109af2 top   GDS                 +86.0    0     +13.4    0        0     2,545
+flat, make check-flat       1109af2 both  GDS, flat timing    +25.7    0     +10.4    0        0     n/a
+ppg_top, whole sign-off 1   1109af2 top   GDS, 23 passed      +91.9    0     +12.6    0        0     2,545
 =========================== ======= ===== =================== ======== ===== ======== ======== ===== =========
 
 The tile's power on the functional workload, with the ring clock at 10 ns,
@@ -26,8 +30,28 @@ and 0.140% on VSS (run v3_power, commit 2952aee). Over the workload's
 steady-state window alone it is 13.6 mW, with drop 0.179% on VDD and 0.170%
 on VSS against the tile's 0.4% share (run lead_power, commit e8e9a59).
 
+The tile's whole sign-off (run ``ppg_tile``, begun on the tree of commit
+67a4499) gave SIGNOFF PASS: 28 checks passed, among them drc, lvs, routing,
+equiv and rtl, gatesim on the synthesised and final netlists from three
+random starts and all ones, coverage (99.5% of lines, 99.2% of branches),
+mutants (27 of 30, 16 of 20), slack, clocks, power (13.59 mW) and ir
+(0.179% on VDD, 0.170% on VSS). Its figures are in ``runs/signoff.csv``,
+written by that run's ``--record``. On the shift workload (run
+so_tile_shift_power, commit fe3687e) the tile draws 2.13 mW with 0.018% drop
+on VDD and 0.020% on VSS.
+
+The top's functional workload, with each tile counted at its own run's
+13.59 mW, draws 161.1 mW at TT with 1.22% drop on VDD and 1.24% on VSS
+(run so_top_power, commit 1109af2). Its first whole sign-off (``ppg_top``,
+commit 1109af2) passed 23 checks, drc, lvs, routing, levels, slack, clocks,
+crossings, power and ir among them. It failed gatesim (the shift run took
+only uninverted chains, and ring_reset failed from one random start), equiv
+and rtl (the chain entry latches, rewired by stitching) and record (no row
+yet); mutants, parasitics and electrical were open on their pending rows.
+The bench and the entry latches have been dealt with since, as the README's
+run table records.
+
 The records beside this table: "First synthesis and the choice of order",
-"The tile from placement to GDS", "Mutants and the testbench", and "CI checks
-and what they were seen to fail on". The top's
-area after its clock tree is its own standard cells; its routing stopped at
-global route with 5 tracks of overflow, so detailed routing was not started.
+"The tile from placement to GDS", "The top from its clock tree to GDS",
+"Mutants and the testbench", and "CI checks and what they were seen to fail
+on". Area is the level's own standard cells.
