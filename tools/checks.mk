@@ -4,8 +4,13 @@ CHECK_THREADS := 3
 
 # SIMULATION
 # $(call check_sim,FILE_LIST,TOP): four-state simulation with the kit's cell
-# models, their timing left out
-check_sim = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(CHECK_THREADS)
+# models, without timing checks
+# The models' path delays are all zero, so keeping them (+notimingchecks
+# rather than -nospecify) changes no result. Without them poppy 2026-12-14
+# ran the top's scan shift about 160 times slower once all four phases
+# carried random data through the tiles' lockup latches: 1,579 s against
+# 9.7 s on the placed top, with the same result on every chain.
+check_sim = $(SIM) sim -f $(1) --top $(2) +notimingchecks --threads $(CHECK_THREADS)
 
 # LAYOUT DATABASES
 # Netlists written from DEF, and timing of a database after the clock tree
