@@ -22,11 +22,12 @@ checks: check-scan check-xprop check-cells check-clock check-flat check-dac-port
 
 # CELL MODELS
 # The kit models its RVT cells only. The LVT and SLVT cells behave alike, so
-# copies under their names stand in for them.
+# copies under their names stand in for them. The empty models of fill, decap
+# and tap cells are copied too, since a routed layout has them in every Vt.
 RVT_MODELS := $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v)
 CELL_MODELS := $(RVT_MODELS) $(KIT_MODELS)/empty.v \
-    $(patsubst $(KIT_MODELS)/%.v,$(CHECKS)/cells/%_L.v,$(RVT_MODELS)) \
-    $(patsubst $(KIT_MODELS)/%.v,$(CHECKS)/cells/%_SL.v,$(RVT_MODELS))
+    $(patsubst $(KIT_MODELS)/%.v,$(CHECKS)/cells/%_L.v,$(RVT_MODELS) $(KIT_MODELS)/empty.v) \
+    $(patsubst $(KIT_MODELS)/%.v,$(CHECKS)/cells/%_SL.v,$(RVT_MODELS) $(KIT_MODELS)/empty.v)
 
 $(CHECKS)/cells/%_L.v: $(KIT_MODELS)/%.v
 	@mkdir -p $(@D)
@@ -39,7 +40,9 @@ $(CHECKS)/cells/%_SL.v: $(KIT_MODELS)/%.v
 # NETLISTS AND CHAINS OF THE LAYOUT
 # The flow's DEFs and chain files have no rule of their own, so one that is
 # missing stops make here. Its other products are only required: a check
-# never starts a stage of the flow.
+# never starts a stage of the flow. A netlist can be written for any stage
+# whose DEF exists, because the top's checks take the routed tile whatever
+# CHECK_STAGE says.
 # $(call require,FILES): fails unless every file exists
 define require
 	@for file in $(1); do \
@@ -47,12 +50,12 @@ define require
 	done
 endef
 
-$(CHECKS)/ppg_tile/$(CHECK_STAGE).v: build/ppg_tile/$(CHECK_STAGE).def scripts/check_netlist.tcl
+$(CHECKS)/ppg_tile/%.v: build/ppg_tile/%.def scripts/check_netlist.tcl
 	@mkdir -p $(@D)
 	DEF=$< NETLIST=$@ BLOCK_LEFS= $(CHECK_PNR_RUN) scripts/check_netlist.tcl > $(@:.v=.log) 2>&1 \
 	    || { tail -20 $(@:.v=.log); exit 1; }
 
-$(CHECKS)/ppg_top/$(CHECK_STAGE).v: build/ppg_top/$(CHECK_STAGE).def scripts/check_netlist.tcl
+$(CHECKS)/ppg_top/%.v: build/ppg_top/%.def scripts/check_netlist.tcl
 	$(call require,build/ppg_tile/ppg_tile.lef)
 	@mkdir -p $(@D)
 	DEF=$< NETLIST=$@ BLOCK_LEFS="build/ppg_tile/ppg_tile.lef $(KIT_SRAM_LEF)" \
@@ -72,10 +75,15 @@ $(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec: build/ppg_top/chains.txt build/ppg
 # Each level shifts random data through every chain, captures and unloads by
 # the test protocol, and then once more with scan_en raised while scan_clk1
 # and scan_clk2 are high, which must corrupt the unload of chains 2 to 5.
-# The tile has a third run that lowers scan_en before the capture while
-# ring_clk runs and is high. Its ring node is on clock group 3, so the
-# unload of chains 6 and 7 must be corrupt.
+# A third run lowers scan_en before the capture while ring_clk runs and is
+# high. The tile's ring node is on clock group 3, so the unload of chains 6
+# and 7 must be corrupt. In the top the ring master (group 2) and the
+# register node's ring side (group 3) take the extra edges as well, and the
+# node's core side on group 0 captures what they then hold, so chains 0, 1
+# and 4 to 7 must be corrupt.
+# The top holds the routed tile, so its runs take the tile's final netlist.
 SCAN_BENCH := tb/scan/ppg_scan_driver.sv
+SCAN_TILE_NETLIST := $(CHECKS)/ppg_tile/final.v
 
 # $(call scan_files,LIST,FILES): a file list for the simulator
 define scan_files
@@ -98,17 +106,21 @@ check-scan-tile: $(CELL_MODELS) $(CHECKS)/ppg_tile/$(CHECK_STAGE).v $(CHECKS)/pp
 	@$(CHECK_RUN) --expect "failed chains: 6 7" $(CHECKS)/ppg_tile/scan_$(CHECK_STAGE)_ring_running.log $(CHECK_TIMEOUT) \
 	    $(call check_sim,$(CHECKS)/ppg_tile/scan.f,ppg_scan_tile_tb) +chains=$(CHECKS)/ppg_tile/chains.spec +ring_running
 
-check-scan-top: $(CELL_MODELS) $(CHECKS)/ppg_tile/$(CHECK_STAGE).v $(CHECKS)/ppg_top/$(CHECK_STAGE).v \
+check-scan-top: $(CELL_MODELS) $(SCAN_TILE_NETLIST) $(CHECKS)/ppg_top/$(CHECK_STAGE).v \
         $(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec $(SCAN_BENCH) tb/scan/ppg_scan_top_tb.sv
-	$(call scan_files,$(CHECKS)/ppg_top/scan.f,$(CHECKS)/ppg_tile/$(CHECK_STAGE).v $(CHECKS)/ppg_top/$(CHECK_STAGE).v \
+	$(call scan_files,$(CHECKS)/ppg_top/scan.f,$(SCAN_TILE_NETLIST) $(CHECKS)/ppg_top/$(CHECK_STAGE).v \
 	    tb/ppg_tb_pkg.sv tb/fakeram_256x64.v $(SCAN_BENCH) tb/scan/ppg_scan_top_tb.sv)
-	@echo "scan: ppg_top netlist at $(CHECK_STAGE) with the tile's, by the protocol"
+	@echo "scan: ppg_top netlist at $(CHECK_STAGE) with the routed tile's, by the protocol"
 	@$(CHECK_RUN) $(CHECKS)/ppg_top/scan_$(CHECK_STAGE).log $(CHECK_TIMEOUT) \
 	    $(call check_sim,$(CHECKS)/ppg_top/scan.f,ppg_scan_top_tb) +chains=$(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec
 	@echo "scan: ppg_top netlist at $(CHECK_STAGE), scan_en changed with the clocks running"
 	@$(CHECK_RUN) --expect "failed chains: 2 3 4 5" $(CHECKS)/ppg_top/scan_$(CHECK_STAGE)_unparked.log $(CHECK_TIMEOUT) \
 	    $(call check_sim,$(CHECKS)/ppg_top/scan.f,ppg_scan_top_tb) \
 	    +chains=$(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec +unparked
+	@echo "scan: ppg_top netlist at $(CHECK_STAGE), scan_en lowered with ring_clk running"
+	@$(CHECK_RUN) --expect "failed chains: 0 1 4 5 6 7" $(CHECKS)/ppg_top/scan_$(CHECK_STAGE)_ring_running.log \
+	    $(CHECK_TIMEOUT) $(call check_sim,$(CHECKS)/ppg_top/scan.f,ppg_scan_top_tb) \
+	    +chains=$(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec +ring_running
 
 # FOUR-STATE RESET SIMULATION OF THE RTL
 XPROP_BENCH := tb/xprop/ppg_xprop_host.sv tb/xprop/ppg_xprop_watch.sv
