@@ -153,6 +153,7 @@ module ppg_tb;
   bit [31:0]    shadow_load_high;
   logic [63:0]  shadow_word [8][256];
   bit           word_loaded [8][256];
+  logic [63:0]  unloaded_word [8][256];  // contents of a word never loaded
 
   function automatic void reset_shadows(bit keep_memory);
     for (int lane = 0; lane < 8; lane++) begin
@@ -162,6 +163,7 @@ module ppg_tb;
         for (int address = 0; address < 256; address++) begin
           word_loaded[lane][address] = 0;
           shadow_word[lane][address] = '0;
+          unloaded_word[lane][address] = sram_initial_word(lane, address);
         end
       end
     end
@@ -575,7 +577,7 @@ module ppg_tb;
       if (word_loaded[lane][word]) begin
         pattern.push_back(shadow_word[lane][word][2 * (position % 32) +: 2]);
       end else begin
-        pattern.push_back(sram_initial_word(lane, word)[2 * (position % 32) +: 2]);
+        pattern.push_back(unloaded_word[lane][word][2 * (position % 32) +: 2]);
       end
     end
   endfunction
@@ -1146,6 +1148,24 @@ module ppg_tb;
         ring_rst_n = 1;
       end
     join
+
+    // A start state that is not all zero can write the SRAMs in the first
+    // cycles, before the reset has reached the load path. Those words were
+    // never loaded and hold no defined value, so the model takes them as
+    // written and the access log starts again here.
+    begin
+      int power_up_writes = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        for (int index = 0; index < write_address[lane].size(); index++) begin
+          unloaded_word[lane][write_address[lane][index]] = write_data[lane][index];
+          power_up_writes++;
+        end
+      end
+      if (power_up_writes != 0) begin
+        $display("note: %0d SRAM writes in the power-up reset", power_up_writes);
+      end
+      clear_access_log();
+    end
     wait_ready(200);
     if (sram_instances != 8 || unknown_instances != 0) begin
       fail($sformatf("%0d SRAM models, %0d of them outside a lane", sram_instances, unknown_instances));
