@@ -18,9 +18,11 @@ R1  At 4 GBd the credit loop owes about 20 store high     The store holds the wi
 R2  A look-ahead of 32 symbols costs 44 cycles   high     Look-ahead held at 8 cycles at every rate;   bench run ``latency``:                   closed
     at 1 GBd, and the first word hides it                 latency is 20 for every word                 ``read_to_dac_cycles`` over every word
                                                                                                        read at 4, 2, 1 and 0.5 GBd (20)
-R3  A ``scan_en`` change at 5.0 ns gives chains  high     ``scan_en`` changes only with every clock    bench run ``shift``; scan shift          open: final netlists
-    2 to 5 an extra shift edge, and a fall lets           parked low; the clock controller gives the   simulation (``make check-scan``), whose  not simulated yet
-    in a runt capture pulse                               capture pulses                               unparked case corrupts chains 2 to 5
+R3  A ``scan_en`` change at 5.0 ns gives chains  high     ``scan_en`` changes only with every clock    bench run ``shift``; scan shift          closed: every chain
+    2 to 5 an extra shift edge, and a fall lets           parked low; the clock controller gives the   simulation (``make check-scan``), whose  of the routed tile and
+    in a runt capture pulse                               capture pulses                               unparked case corrupts chains 2 to 5     top passes, and the
+                                                                                                                                                unparked case fails
+                                                                                                                                                chains 2 to 5 at both
 R4  Gated sources never see the synchronous      high     Gate enables forced on in reset;             four-state simulation (``make check-     closed
     reset and stay X; a sinusoid switched off at          displacement masks each disabled source;     xprop``); bench run ``window``: SJ off
     its peak leaves a 5 UI offset                         PRBS loads its seed                          near its peak gives zero displacement
@@ -61,8 +63,11 @@ S2  Length 65: the group of symbols 63, 64, 0, 1 high     Word 0 in a register o
 S3  After a core reset alone, readback shows 2   medium   Every node reloads all core copies from the  bench runs ``core_reset`` and            closed
     GBd while the lane runs at the default                held copies after either reset; one-shot     ``ring_reset``
                                                           commands not replayed
-S4  ``ring_clk`` runs while its clock muxes      high     The protocol parks ``ring_clk`` low around   bench run ``shift``; scan shift          open: final netlists
-    switch and gives runt pulses                          every ``scan_en`` change too                 simulation                               not simulated yet
+S4  ``ring_clk`` runs while its clock muxes      high     The protocol parks ``ring_clk`` low around   bench run ``shift``; scan shift          closed: on the routed
+    switch and gives runt pulses                          every ``scan_en`` change too                 simulation, with ``ring_clk`` running    netlists the case
+                                                                                                       at the fall of ``scan_en``               fails chains 6 and 7
+                                                                                                                                                of the tile, and 0, 1,
+                                                                                                                                                4 to 7 of the top
 S5  At 0.2 GBd the look-ahead does not reach the medium   The lowest step is derived from the window   bench run ``latency`` at 0.5 GBd; bench  closed
     cubic taps                                            (0.5 UI a cycle, 0.625 at quintic); lower    run ``prbs`` (register rules)
                                                           STEP writes refused

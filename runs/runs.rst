@@ -22,6 +22,7 @@ ppg_tile, whole sign-off    67a4499 tile  GDS, SIGNOFF PASS   +34.8    0     +11
 final (flow figures)        1109af2 top   GDS                 +86.0    0     +13.4    0        0     2,545
 flat, make check-flat       1109af2 both  GDS, flat timing    +25.7    0     +10.4    0        0     n/a
 ppg_top, whole sign-off 1   1109af2 top   GDS, 23 passed      +91.9    0     +12.6    0        0     2,545
+ppg_top, whole sign-off 2   6252ccf top   GDS, SIGNOFF OPEN   +91.9    0     +12.6    0        0     2,545
 =========================== ======= ===== =================== ======== ===== ======== ======== ===== =========
 
 The tile's power on the functional workload, with the ring clock at 10 ns,
@@ -48,10 +49,23 @@ crossings, power and ir among them. It failed gatesim (the shift run took
 only uninverted chains, and ring_reset failed from one random start), equiv
 and rtl (the chain entry latches, rewired by stitching) and record (no row
 yet); mutants, parasitics and electrical were open on their pending rows.
-The bench and the entry latches have been dealt with since, as the README's
-run table records.
+The second whole run (``ppg_top``, on the tree of commit 6252ccf, layout
+of 1109af2) gave SIGNOFF OPEN: 25 checks passed, equiv and rtl among them
+with the entry latches' D held, and gatesim passed every run but ring_reset
+from one random start. Its figures are in ``runs/signoff.csv``. The open
+items were the four pending rows: the control mutants, that ring_reset run,
+and the DAC ports' buffers and parasitics (``tool:``). The ring_reset miss
+came from the bench, which expected the SRAM model's preset in a word that
+the load path can write during the first cycles of power-up from a random
+start; the bench now takes such words as written (commit 23e913c).
+
+On the shift workload the top draws 137.6 mW with 1.00% drop on VDD and
+1.20% on VSS (run so_top_shift_power). Sign-off counts each tile there at
+its own run's functional 13.59 mW, not its 2.13 mW in shift, so the figure
+is high.
 
 The records beside this table: "First synthesis and the choice of order",
 "The tile from placement to GDS", "The top from its clock tree to GDS",
-"Mutants and the testbench", and "CI checks and what they were seen to fail
-on". Area is the level's own standard cells.
+"Mutants and the testbench", "CI checks and what they were seen to fail
+on", and the sign-off report excerpts of the whole runs. Area is the level's
+own standard cells.

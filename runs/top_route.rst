@@ -94,6 +94,9 @@ flat, final      every mode at SS and FF met, worst setup +25.7 ps (inside
 so_top_power     161.1 mW at TT; drop 1.22% VDD, 1.24% VSS (1109af2)
 ppg_top, 1       23 checks pass, drc, lvs and levels among them; gatesim,
                  equiv, rtl and record fail, as the run table records
+ppg_top, 2       SIGNOFF OPEN: 25 checks pass; the control mutants, one
+                 gate-level ring_reset run and the DAC ports' two checks
+                 are open on their pending rows
 ================ ==========================================================
 
 The DAC ports lie on the tiles' pins by the plan, so their nets carry no
