@@ -47,13 +47,11 @@ R10 SRAM input hold takes 6 to 10% of the top's  medium   SRAM clock pins on the
                                                                                                                                                 more before repair,
                                                                                                                                                 hold buffers 1.26% of
                                                                                                                                                 the routed top
-R11 The IR split was not derived from the grid   medium   0.4% tile and 2.0% top; bumps on M9 as feed  sign-off drop at each level for both     closed for the tile
-                                                          points                                       workloads, with the bump array placed    (0.179% functional,
-                                                                                                       and checked in the top's floorplan       0.020% shift) and the
-                                                                                                                                                top's functional
-                                                                                                                                                workload (1.24%); the
-                                                                                                                                                top's shift workload
-                                                                                                                                                in the run table
+R11 The IR split was not derived from the grid   medium   0.4% tile and 2.0% top; bumps on M9 as feed  sign-off drop at each level for both     closed: tile 0.179%
+                                                          points                                       workloads, with the bump array placed    functional, 0.020%
+                                                                                                       and checked in the top's floorplan       shift; top 1.24%
+                                                                                                                                                functional, 1.20%
+                                                                                                                                                shift
 S1  A slip that moves the window with the        high     The slip offset is a lasting whole-UI offset bench run ``slips``: a one-UI excess     closed
     pointer slips again every credit round trip           added to the displacement; the window stays  held for many cycles slips once
     while the displacement stays high                     where it is
