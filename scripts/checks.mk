@@ -232,6 +232,7 @@ endif
 	        for line in timing 'boundary setup' 'boundary hold'; do \
 	            grep -h -m1 "^$$line" $$report.summary.txt 2>/dev/null; \
 	        done; \
+	        grep -h "^clock flat" $$report.summary.txt 2>/dev/null; \
 	        grep -hE '^CHECK FAIL: (time-out|no result|exit status ([02-9]|[0-9]{2,}) )' $$report.log \
 	            >> $$report.summary.txt; \
 	        cat $$report.summary.txt >> $$combined; \

@@ -223,6 +223,45 @@ foreach {side wns tns} [list setup $setup_wns $setup_tns hold $hold_wns $hold_tn
     }
 }
 
+# CLOCKS
+# Insertion delay and skew over every register of the flat design, the
+# tiles' own included, from the timer's clock reports
+report_clock_skew > $report.skew.txt
+report_clock_latency > $report.latency.txt
+set skews [dict create]
+set clock ""
+foreach line [split [read_text $report.skew.txt] "\n"] {
+    if {[regexp {^Clock (\S+)} $line -> clock]} {
+        continue
+    }
+    if {$clock ne "" && [regexp {^\s*(-?[0-9.]+)\s+setup skew} $line -> skew]} {
+        dict set skews $clock $skew
+        set clock ""
+    }
+}
+set latencies [dict create]
+set clock ""
+foreach line [split [read_text $report.latency.txt] "\n"] {
+    if {[regexp {^Clock (\S+)} $line -> clock]} {
+        continue
+    }
+    if {$clock ne "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> early late]} {
+        dict set latencies $clock [list $early $late]
+        set clock ""
+    }
+}
+if {![dict size $skews] || ![dict size $latencies]} {
+    stop "no clock skew or latency read from $report.skew.txt and $report.latency.txt"
+}
+dict for {clock pair} $latencies {
+    if {![dict exists $skews $clock]} {
+        stop "clock $clock has a latency but no skew in $report.skew.txt"
+    }
+    note [format "clock flat %s %s %s: insertion %.1f to %.1f ps, skew %.1f ps" \
+        $mode $corner $clock {*}$pair [dict get $skews $clock]]
+}
+pass
+
 # PATHS ACROSS THE TILE BOUNDARY
 # Paths through any tile port, by path group, a few endpoints each; the
 # summary lists the worst of them.
