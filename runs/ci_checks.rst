@@ -66,8 +66,8 @@ ci-top-flow       the DAC case's top DEF with a buffer between   ``FAIL top net 
 ci-top-flow       the DAC case's tile DEF with a port driven by  ``FAIL tile port dac_marker[0] is driven by
                   a NAND2                                        [(('logic0', 'Y'), 'NAND2xp5_ASAP7_75t_R')], not by one
                                                                  buffer``
-ci-early-tile     the tile's constraints as they stand           ``fail output_delay/func: scan_out[0], scan_out[1],
-                  (the project's own state)                      scan_out[2] and 5 more: [0, 0] ns as written at SS
+ci-early-tile     the tile's constraints as they stood         ``fail output_delay/func: scan_out[0], scan_out[1],
+                  (the project's own state then)                 scan_out[2] and 5 more: [0, 0] ns as written at SS
                                                                  (max above 0)``, the same in capture
 ci-early-top      the top before the tile had TT and FF          ``error run: corner TT: there is no file
                   timing models (the project's own state then)   build/ppg_tile/ppg_tile_TT.lib``
@@ -86,8 +86,8 @@ ci-floorplan      the top's DEF with lanes 3 and 7 moved 3 um    ``FAIL channels
 ci-floorplan      the top's DEF with ``u_sram2/u_ram`` moved     ``FAIL srams: u_sram2/u_ram at (364.548, 158.976) to
                   60 um north                                    (381.268, 200.976) um is outside its column's part of
                                                                  the spine``
-ci-floorplan      the flow as it stands, whose scripts set no    ``FAIL routing layers: no set_routing_layers in
-                  routing layers (the project's own state)       flow/tile or its common scripts, so the layers are not
+ci-floorplan      the flow as it stood, whose scripts set no     ``FAIL routing layers: no set_routing_layers in
+                  routing layers (the project's own state then)  flow/tile or its common scripts, so the layers are not
                                                                  held``, the same for flow/top
 ================= ============================================== ==========================================================
 
@@ -108,46 +108,30 @@ An equivalence run that cannot decide ends as exit 2 after its budget of
 Times on a fresh clone
 ----------------------
 
-``git clone /work/main /tmp/ci_try2`` at 6e058f2, then ``.ci/run`` with an
-empty ``HOME``, ``CI=true`` and only ``PATH`` from the environment. Other
-engineers' runs were on the machine at the same time.
+``git clone /work/main /tmp/ci_final`` at e51af69, then ``.ci/run`` with an
+empty ``HOME``, ``CI=true`` and only ``PATH`` from the environment. No other
+run was on the machine after its first minutes.
 
 ================= ======= ======
 Step              Result  Time
 ================= ======= ======
-ci-signoff-tile   pass    219 s
-ci-signoff-top    pass    211 s
-ci-flow           pass     19 s
-ci-equiv          pass     13 s
-ci-top-flow       pass     29 s
-ci-early-tile     FAIL    336 s
+ci-signoff        pass    929 s
+ci-flow           pass     28 s
+ci-equiv          pass     15 s
+ci-top-flow       pass    374 s
+ci-early-tile     pass    180 s
+ci-early-top      pass    125 s
+ci-floorplan      pass      7 s
+check-selftest    pass      5 s
 ================= ======= ======
 
-``make ci`` stopped there after 13 min 48 s. The steps after it were then run
-one by one in the same clone:
-
-================= ======= ======
-Step              Result  Time
-================= ======= ======
-ci-early-top      pass    213 s
-ci-floorplan      FAIL      6 s
-check-selftest    pass      4 s
-================= ======= ======
-
-All nine steps together take about 17.5 minutes on this machine under load.
-The two sign-off function runs and the two early runs are most of it, about
-3.5 to 5.5 minutes each.
+``8 passed, 0 failed`` in 1,663 s. The top's sign-off run in ci-signoff
+gives SIGNOFF OPEN, its control mutants being on the pending list, and most
+of the step's time is the two levels' mutants.
 
 Not yet passing
 ---------------
 
-- ci-early-tile: the tile's constraints give ``scan_out`` an output delay of
-  0 in func and capture mode, and sign-off wants a budget above 0 there. The
-  constraints' own notes disagree (the budget notes give outputs 30% of the
-  period, the mode section sets 0), so the entry in the tile's sign-off
-  configuration was left as it is.
-- ci-floorplan: neither level's flow sets its routing layers yet, so the
-  check cannot hold them to M1-M6 and M1-M7.
 - The illegal-macro check of ci-flow can only bite at the top: the tile has no
   macro, so on the tile it was seen to fail on a planted SRAM alone.
 - Sign-off finds no locked limits beside a fresh clone, so its lock check is
