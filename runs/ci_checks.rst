@@ -66,7 +66,7 @@ ci-top-flow       the DAC case's top DEF with a buffer between   ``FAIL top net 
 ci-top-flow       the DAC case's tile DEF with a port driven by  ``FAIL tile port dac_marker[0] is driven by
                   a NAND2                                        [(('logic0', 'Y'), 'NAND2xp5_ASAP7_75t_R')], not by one
                                                                  buffer``
-ci-early-tile     the tile's constraints as they stood         ``fail output_delay/func: scan_out[0], scan_out[1],
+ci-early-tile     the tile's constraints as they stood           ``fail output_delay/func: scan_out[0], scan_out[1],
                   (the project's own state then)                 scan_out[2] and 5 more: [0, 0] ns as written at SS
                                                                  (max above 0)``, the same in capture
 ci-early-top      the top before the tile had TT and FF          ``error run: corner TT: there is no file
