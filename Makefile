@@ -292,8 +292,15 @@ check-selftest:
 # final layouts. Each whole run must give SIGNOFF PASS and each shift run
 # must pass its power and ir checks. One whole sign-off runs at a time. The
 # steps all run, and the summary's last line is the count.
-SIGNOFF_STEPS := signoff-tile signoff-tile-shift signoff-top signoff-top-shift signoff-checks
-.PHONY: signoff $(SIGNOFF_STEPS)
+#
+# With RELEASE=1 the tile's whole run is its release run, which must pass,
+# and a release run of the top follows the rest in a folder of its own. The
+# top's ordinary run stays, since only it may write the record that the
+# release run compares with.
+SIGNOFF_STEPS := signoff-tile signoff-tile-shift signoff-top signoff-top-shift signoff-checks \
+    $(if $(RELEASE),signoff-top-release)
+SIGNOFF_RELEASE := $(if $(RELEASE),--release)
+.PHONY: signoff $(SIGNOFF_STEPS) signoff-top-release
 
 # $(call signoff_pass,CONFIG,OUT,OPTIONS): a whole sign-off run that must pass
 define signoff_pass
@@ -332,19 +339,23 @@ signoff:
 	echo "$$(grep -c ' pass ' build/signoff/summary.txt) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-signoff-tile: tile-views tile-final
-	$(call signoff_pass,signoff/ppg_tile.toml,build/signoff/ppg_tile,)
+signoff-tile: tile-final
+	$(call signoff_pass,signoff/ppg_tile.toml,build/signoff/ppg_tile,$(SIGNOFF_RELEASE))
 
 # The top counts each tile at the tile's own shift power, which the
 # tile's shift run gives
 TILE_SHIFT_POWER := build/signoff/ppg_tile_shift.power.toml
 
-signoff-tile-shift: tile-views tile-final
+signoff-tile-shift: tile-final
 	$(call signoff_only,signoff/ppg_tile_shift.toml,build/signoff/ppg_tile_shift,power$(comma)ir)
 	$(PYTHON) scripts/macro_power.py ppg_tile build/signoff/ppg_tile_shift/report.json $(TILE_SHIFT_POWER)
 
 signoff-top: top-final
 	$(call signoff_pass,signoff/ppg_top.toml,build/signoff/ppg_top,--record)
+
+# The release run's verdict is recorded as printed; a FAIL fails the step
+signoff-top-release: top-final
+	$(call signoff_pass,signoff/ppg_top.toml,build/signoff/ppg_top_release,--release)
 
 signoff-top-shift: top-final
 	$(call require,$(TILE_SHIFT_POWER))
@@ -407,4 +418,5 @@ include scripts/checks.mk
 
 include flow/tile.mk
 include flow/top.mk
+include flow/extraction.mk
 include flow/handoff.mk

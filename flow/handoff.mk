@@ -44,78 +44,68 @@ $(HANDOFF)/verilog/ppg_top_physical.v: $(TOP)/final.def $(TILE)/ppg_tile.lef scr
 	    > $(HANDOFF_WORK)/$(@F:.v=.log) 2>&1 || { tail -20 $(HANDOFF_WORK)/$(@F:.v=.log); exit 1; }
 
 # THE TOP'S LIBERTY AND ABSTRACT
-# One session for each corner, the abstract with the slow one
-$(HANDOFF_WORK)/views.sum: $(TOP)/final.odb $(TOP)/final.spef $(TILE)/ppg_tile_TT.lib flow/top/views.tcl $(TOP_COMMON) FORCE
+# One session for each corner, from sign-off's parasitics, the abstract with
+# the slow one
+$(HANDOFF_WORK)/views.sum: $(TOP)/final.odb $(foreach corner,$(HANDOFF_CORNERS),build/ppg_top/signoff/$(corner).spef \
+        $(TILE)/ppg_tile_$(corner).lib) flow/top/views.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(PNR_RUN) flow/top/views.tcl $(HANDOFF_CORNERS))
 
 $(HANDOFF)/lef/ppg_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/ppg_top_$(corner).lib) &: $(HANDOFF_WORK)/views.sum
 	@mkdir -p $(HANDOFF)/lef $(HANDOFF)/lib
 	@for corner in $(HANDOFF_CORNERS); do \
 	    echo "views: ppg_top at $$corner"; \
-	    CORNER=$$corner LIBERTY=$(HANDOFF)/lib/ppg_top_$$corner.lib ABSTRACT=$(HANDOFF)/lef/ppg_top.lef \
+	    CORNER=$$corner SPEF=build/ppg_top/signoff/$$corner.spef LIBERTY=$(HANDOFF)/lib/ppg_top_$$corner.lib \
+	        ABSTRACT=$(HANDOFF)/lef/ppg_top.lef \
 	        DESIGN=ppg_top OUT=$(TOP) $(PNR_RUN) flow/top/views.tcl > $(HANDOFF_WORK)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
 	done
 
 # PARASITICS AND CONSTRAINTS AS SIGN-OFF READ THEM
-# Taken from a sign-off run of the current layout: the level's whole run if
-# it is of this layout, else a timing run of its own. ASAP7 has one set of
-# RC rules, so the three corners' parasitics are one extraction.
-# $(call signoff_views,DESIGN,INPUTS): parasitics by corner, constraints by mode and corner
-define signoff_views
-$(HANDOFF_WORK)/$(1).signoff.sum: $(2) constraints/$(1).sdc signoff/$(1).toml scripts/check_views.py FORCE
-	$$(call stamp,$$(SIGNOFF) run --only slack $(THREADS))
-
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(1)_$(corner).spef \
-    $(foreach mode,$(MODES),$(HANDOFF)/sdc/$(1)_$(mode)_$(corner).sdc)) &: $(HANDOFF_WORK)/$(1).signoff.sum
-	@mkdir -p $(HANDOFF)/spef $(HANDOFF)/sdc build/signoff
-	@source=""; \
-	for run in build/signoff/$(1) build/signoff/handoff_$(1); do \
-	    if $$(PYTHON) scripts/check_views.py signoff $$$$run/report.json > /dev/null 2>&1; then source=$$$$run; break; fi; \
-	done; \
-	if [ -z "$$$$source" ]; then \
-	    echo "sign-off: timing of $(1) on its layout, for the hand-off"; \
-	    $$(SIGNOFF) run signoff/$(1).toml --only slack -j $$(THREADS) --out build/signoff/handoff_$(1) \
-	        > build/signoff/handoff_$(1).log 2>&1; \
-	    grep '^SIGNOFF ' build/signoff/handoff_$(1).log; \
-	    $$(PYTHON) scripts/check_views.py signoff build/signoff/handoff_$(1)/report.json || exit 1; \
-	    source=build/signoff/handoff_$(1); \
-	fi; \
-	echo "views: $(1) parasitics and constraints from $$$$source"; \
-	for corner in $(HANDOFF_CORNERS); do \
-	    cp $$$$source/parasitics/$$$$corner.spef $(HANDOFF)/spef/$(1)_$$$$corner.spef || exit 1; \
-	    for mode in $(MODES); do \
-	        cp $$$$source/timing/$$$$mode/$$$$corner/effective.sdc $(HANDOFF)/sdc/$(1)_$$$${mode}_$$$$corner.sdc || exit 1; \
-	    done; \
-	done
-endef
-
-$(eval $(call signoff_views,ppg_tile,$(TILE)/final.def))
-$(eval $(call signoff_views,ppg_top,$(TOP)/final.def $(TILE)/ppg_tile.lef $(TILE)/final.gds \
-    $(foreach corner,$(HANDOFF_CORNERS),$(TILE)/ppg_tile_$(corner).lib)))
+# Copies of each level's sign-off extraction and effective constraints
+$(foreach design,$(HANDOFF_DESIGNS),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_copy,spef/$(design)_$(corner).spef,build/$(design)/signoff/$(corner).spef))\
+    $(foreach mode,$(MODES),\
+        $(eval $(call handoff_copy,sdc/$(design)_$(mode)_$(corner).sdc,build/$(design)/signoff/$(mode)_$(corner).sdc)))))
 
 # READ-BACK CHECK
 # Each abstract against its layout: size, pins, metals, and the room that
-# the layout's blockages keep free. Then the top's port paths at SS and FF,
-# timed once with the abstract and Liberty alone and once flat from both
-# levels' netlists and the flow's parasitics, which the models were written
-# from. They must agree within VIEWS_LIMIT_PS.
+# the layout's blockages keep free. Then every port arc of each level at SS,
+# TT and FF, timed once from the abstract and Liberty alone as a chip uses
+# them, with a cell derate of 5% on the instance's delay arcs and none on its
+# checks, and once flat from the netlists and sign-off's parasitics with the
+# sign-off derates. A model may read optimistic by VIEWS_OPTIMISM_PS, which
+# is the interpolation error of its tables, and pessimistic by
+# VIEWS_PESSIMISM_PS. scan_en has a bound of its own, since the model keeps
+# the group clock muxes' gating checks on it, which the constraints make
+# false.
 VIEWS_CHECK := $(HANDOFF)/check
-VIEWS_LIMIT_PS := 2
-VIEWS_CORNERS := SS FF
-VIEWS_FLAT_INPUTS := TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef TILE_NETLIST=$(TILE)/final.v \
-    TILE_SPEF=$(TILE)/final.spef TILES="$(FLAT_TILES)"
+VIEWS_CORNERS := SS TT FF
+VIEWS_OPTIMISM_PS := 0.1
+VIEWS_PESSIMISM_PS := 2
+VIEWS_PORT_LIMITS := --pessimism-port scan_en=50
+VIEWS_FLAT_ppg_tile = NETLIST=$(TILE)/final.v SPEF=build/ppg_tile/signoff/$$corner.spef
+VIEWS_FLAT_ppg_top = NETLIST=$(TOP)/final.v SPEF=build/ppg_top/signoff/$$corner.spef \
+    TILE_NETLIST=$(TILE)/final.v TILE_SPEF=build/ppg_tile/signoff/$$corner.spef TILES="$(FLAT_TILES)"
 
-# $(call views_model,LIBERTY_DIR,CORNER,FIGURES): port paths of the top's abstract and Liberty
-views_model = $(CHECK_RUN) $(3:.txt=.log) 120 env SIDE=model CORNER=$(2) FIGURES=$(3) \
-    LEF=$(HANDOFF)/lef/ppg_top.lef LIBERTY=$(1)/ppg_top_$(2).lib $(CHECK_PNR_RUN) scripts/check_views.tcl
+# $(call views_model,DESIGN,LIBERTY,FIGURES): port arcs of a level's abstract and Liberty (shell: $$corner)
+views_model = $(CHECK_RUN) $(3:.txt=.log) 300 env DESIGN=$(1) SIDE=model CORNER=$$corner FIGURES=$(3) \
+    LEF=$(HANDOFF)/lef/$(1).lef LIBERTY=$(2) $(CHECK_PNR_RUN) scripts/check_views.tcl
+
+# $(call views_flat,DESIGN,FIGURES): port arcs of a level timed flat (shell: $$corner)
+views_flat = $(CHECK_RUN) $(2:.txt=.log) 900 env DESIGN=$(1) SIDE=flat CORNER=$$corner FIGURES=$(2) \
+    $(VIEWS_FLAT_$(1)) $(CHECK_PNR_RUN) scripts/check_views.tcl
+
+# $(call views_compare,DESIGN,MODEL,FLAT,LOG[,EXPECT]): the two sides' arcs against the limits
+views_compare = $(CHECK_RUN) $(if $(5),--expect "$(5)") $(4) 60 $(PYTHON) scripts/check_views.py timing \
+    --design $(1) --model $(2) --flat $(3) --optimism $(VIEWS_OPTIMISM_PS) --pessimism $(VIEWS_PESSIMISM_PS) \
+    $(VIEWS_PORT_LIMITS)
 
 # $(call views_abstract,LEF,DESIGN,LOG[,EXPECT]): an abstract against its layout
 views_abstract = $(CHECK_RUN) $(if $(4),--expect "$(4)") $(3) 600 $(PYTHON) scripts/check_views.py abstract \
     --lef $(1) --gds $(HANDOFF)/gds/$(2).gds --def build/$(2)/final.def
 
 check-views: $(HANDOFF_VIEWS) scripts/check_views.py scripts/check_views.tcl
-	$(call require,$(TOP)/final.spef $(TILE)/final.spef $(TOP)/final.def $(TILE)/final.def)
+	$(call require,$(TOP)/final.def $(TILE)/final.def)
 	@rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
 	@status=0; \
 	for design in $(HANDOFF_DESIGNS); do \
@@ -124,44 +114,54 @@ check-views: $(HANDOFF_VIEWS) scripts/check_views.py scripts/check_views.tcl
 	        || status=1; \
 	    grep -h '^views' $(VIEWS_CHECK)/abstract_$$design.log; \
 	done; \
+	$(foreach design,$(HANDOFF_DESIGNS),\
+	echo "views: $(design) port arcs at $(VIEWS_CORNERS), abstract and Liberty against flat"; \
 	for corner in $(VIEWS_CORNERS); do \
-	    echo "views: ppg_top port paths at $$corner, abstract and Liberty against flat"; \
-	    $(call views_model,$(HANDOFF)/lib,$$corner,$(VIEWS_CHECK)/model_$$corner.txt) || status=1; \
-	    $(CHECK_RUN) $(VIEWS_CHECK)/flat_$$corner.log 600 env SIDE=flat CORNER=$$corner \
-	        FIGURES=$(VIEWS_CHECK)/flat_$$corner.txt $(VIEWS_FLAT_INPUTS) $(CHECK_PNR_RUN) scripts/check_views.tcl \
-	        || status=1; \
+	    { $(call views_model,$(design),$(HANDOFF)/lib/$(design)_$$corner.lib,$(VIEWS_CHECK)/$(design)_model_$$corner.txt) \
+	        || echo $$corner > $(VIEWS_CHECK)/$(design)_$$corner.failed; \
+	      $(call views_flat,$(design),$(VIEWS_CHECK)/$(design)_flat_$$corner.txt) \
+	        || echo $$corner > $(VIEWS_CHECK)/$(design)_$$corner.failed; } & \
 	done; \
-	cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/model_$(corner).txt) > $(VIEWS_CHECK)/model.txt; \
-	cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/flat_$(corner).txt) > $(VIEWS_CHECK)/flat.txt; \
-	$(CHECK_RUN) $(VIEWS_CHECK)/timing.log 60 $(PYTHON) scripts/check_views.py timing \
-	    --model $(VIEWS_CHECK)/model.txt --flat $(VIEWS_CHECK)/flat.txt --limit $(VIEWS_LIMIT_PS) || status=1; \
-	grep -h '^views agreement' $(VIEWS_CHECK)/timing.log; \
+	wait; \
+	ls $(VIEWS_CHECK)/$(design)_*.failed > /dev/null 2>&1 && status=1; \
+	cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/$(design)_model_$(corner).txt) > $(VIEWS_CHECK)/$(design)_model.txt; \
+	cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/$(design)_flat_$(corner).txt) > $(VIEWS_CHECK)/$(design)_flat.txt; \
+	$(call views_compare,$(design),$(VIEWS_CHECK)/$(design)_model.txt,$(VIEWS_CHECK)/$(design)_flat.txt,$(VIEWS_CHECK)/$(design)_timing.log) \
+	    || status=1; \
+	grep -h '^views agreement' $(VIEWS_CHECK)/$(design)_timing.log; \
+	) \
 	exit $$status
 
 # BAD INPUTS
-# Each recipe in tests/cases/views edits one view of the hand-off with sed
-# (its 'from' file, saved as its 'as' file) and names the failure that the
-# check must report. A model is timed at the corner of its file's name, and
-# an abstract is checked against its design's layout.
-VIEWS_CASES := $(sort $(wildcard tests/cases/views/*.sed))
+# Each recipe in tests/cases/views makes one bad view of the hand-off, a sed
+# recipe by editing its 'from' file and a script by writing it anew from the
+# layout (VIEW), saved as its 'as' file, and names the failure that the
+# check must report. A model is timed at the corner of its file's name
+# against the flat figures of the last check-views, and an abstract is
+# checked against its design's layout.
+VIEWS_CASES := $(sort $(wildcard tests/cases/views/*.sed tests/cases/views/*.tcl))
 
 check-cases-views: $(HANDOFF_VIEWS)
-	$(call require,$(VIEWS_CHECK)/flat.txt)
+	$(call require,$(foreach design,$(HANDOFF_DESIGNS),$(VIEWS_CHECK)/$(design)_flat.txt))
 	@for recipe in $(VIEWS_CASES); do \
-	    copy=$(VIEWS_CHECK)/cases/$$(basename $$recipe .sed); \
+	    name=$$(basename $$recipe); copy=$(VIEWS_CHECK)/cases/$${name%.*}; \
 	    from=$$(sed -n 's/^# from: //p' $$recipe); \
 	    as=$$(sed -n 's/^# as: //p' $$recipe); \
 	    expect=$$(sed -n 's/^# expect: //p' $$recipe); \
 	    echo "case: views, $$recipe"; \
 	    rm -rf $$copy && mkdir -p $$copy; \
-	    sed -f $$recipe $(HANDOFF)/$$from > $$copy/$$(basename $$as) || exit 1; \
+	    case $$recipe in \
+	    *.sed) sed -f $$recipe $(HANDOFF)/$$from > $$copy/$$(basename $$as) || exit 1 ;; \
+	    *.tcl) VIEW=$$copy/$$(basename $$as) DESIGN=ppg_top OUT=$(TOP) $(CHECK_PNR_RUN) $$recipe \
+	            > $$copy/build.log 2>&1 || { tail -5 $$copy/build.log; exit 1; } ;; \
+	    esac; \
 	    cmp -s $(HANDOFF)/$$from $$copy/$$(basename $$as) && { echo "CHECK FAIL: $$recipe changes nothing"; exit 1; }; \
 	    case $$as in \
-	    lib/ppg_top_*.lib) \
-	        corner=$$(basename $$as .lib); corner=$${corner#ppg_top_}; \
-	        $(call views_model,$$copy,$$corner,$$copy/model.txt) > /dev/null; \
-	        $(CHECK_RUN) --expect "$$expect" $$copy/timing.log 60 $(PYTHON) scripts/check_views.py timing \
-	            --model $$copy/model.txt --flat $(VIEWS_CHECK)/flat_$$corner.txt --limit $(VIEWS_LIMIT_PS) || exit 1 ;; \
+	    lib/*.lib) \
+	        view=$$(basename $$as .lib); design=$${view%_*}; corner=$${view##*_}; \
+	        $(call views_model,$$design,$$copy/$$view.lib,$$copy/model.txt) > /dev/null; \
+	        $(call views_compare,$$design,$$copy/model.txt,$(VIEWS_CHECK)/$${design}_flat_$$corner.txt,$$copy/timing.log,$$expect) \
+	            || exit 1 ;; \
 	    lef/*.lef) \
 	        $(call views_abstract,$$copy/$$(basename $$as),$$(basename $$as .lef),$$copy/abstract.log,$$expect) \
 	            || exit 1 ;; \

@@ -101,15 +101,18 @@ endef
 $(foreach stage,$(TILE_STAGES),$(eval $(call tile_timing,$(stage))))
 
 # VIEWS FOR THE TOP
-# Each corner's model is written in a session of its own, the abstract with
-# the slow one. The abstract is joined from its merged and drawn forms.
-$(TILE)/views.sum: $(TILE)/final.odb $(TILE)/final.spef flow/tile/views.tcl scripts/abstract_pins.py $(TILE_COMMON) FORCE
+# Each corner's model is written in a session of its own from sign-off's
+# parasitics, the abstract with the slow one. The abstract is joined from its
+# merged and drawn forms.
+$(TILE)/views.sum: $(TILE)/final.odb $(foreach corner,$(TILE_CORNERS),build/ppg_tile/signoff/$(corner).spef) \
+        flow/tile/views.tcl scripts/abstract_pins.py $(TILE_COMMON) FORCE
 	$(call stamp,$(TILE_RUN) flow/tile/views.tcl $(TILE_CORNERS))
 
 $(TILE)/ppg_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/ppg_tile_$(corner).lib) &: $(TILE)/views.sum
 	@for corner in $(TILE_CORNERS); do \
 	    echo "views: ppg_tile at $$corner"; \
-	    CORNER=$$corner DESIGN=ppg_tile OUT=$(TILE) $(TILE_RUN) flow/tile/views.tcl \
+	    CORNER=$$corner SPEF=build/ppg_tile/signoff/$$corner.spef LIBERTY=$(TILE)/ppg_tile_$$corner.lib \
+	        DESIGN=ppg_tile OUT=$(TILE) $(TILE_RUN) flow/tile/views.tcl \
 	        > $(TILE)/views_$$corner.log 2>&1 || { tail -20 $(TILE)/views_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/abstract_pins.py $(TILE)/ppg_tile_merged.lef $(TILE)/ppg_tile_shapes.lef $(TILE)/ppg_tile.lef

@@ -2,10 +2,17 @@ source flow/procs.tcl
 source flow/tile/common.tcl
 
 # Timing model of the routed tile at one corner, CORNER from the environment
-# (SS, TT or FF), and at SS its abstract. One corner is loaded, or every
-# model would take the slow corner's clock-to-output. The constraints are
-# read without their port drivers, which the model would count into every
-# arc.
+# (SS, TT or FF), written to LIBERTY from sign-off's parasitics (SPEF), and at
+# SS its abstract. One corner is loaded, or every model would take the slow
+# corner's clock-to-output. The constraints are read without their port
+# drivers, which the model would count into every arc.
+#
+# The derates stay loaded. The writer then takes each input's setup and hold
+# from the derated paths (data late and capture clock early for setup, the
+# other way for hold), so the checks carry the tile's own OCV. It writes the
+# clock-to-output arcs from nominal delays whatever the derates, and the
+# instance's cell derate at the top scales those exactly as flat timing
+# would, since every cell and net of a path takes the same 5%.
 set corner $::env(CORNER)
 set_thread_count 8
 read_kit $corner
@@ -13,8 +20,8 @@ read_db $out/final.odb
 set ::clock_tree_built 1
 set ports_without_drivers 1
 read_tile_mode all
-read_spef $out/final.spef
-write_timing_model -library_name ppg_tile_$corner -cell_name ppg_tile $out/ppg_tile_$corner.lib
+read_spef $::env(SPEF)
+write_timing_model -library_name ppg_tile_$corner -cell_name ppg_tile $::env(LIBERTY)
 
 # ABSTRACT
 # The notch's obstructions are the serializer's room: they are taken out of

@@ -2,26 +2,27 @@ source flow/procs.tcl
 source flow/top/common.tcl
 
 # Timing model of the routed top at one corner, CORNER from the environment
-# (SS, TT or FF), written to LIBERTY with the flow's parasitics, and at SS
-# the abstract, written to ABSTRACT. One corner is loaded, or the fast model
-# would take the slow clock-to-output. The constraints are read without
-# their port drivers, which the model would count into every arc, and in the
-# merged mode, which holds the functional and the shift clocks side by side.
-# The model so serves func, capture and shift alike: capture runs the
-# functional clocks, and no mode holds an arc that the merged one lacks.
+# (SS, TT or FF), written to LIBERTY from sign-off's parasitics (SPEF), and
+# at SS the abstract, written to ABSTRACT. One corner is loaded, or the fast
+# model would take the slow clock-to-output. The constraints are read
+# without their port drivers, which the model would count into every arc,
+# and in the merged mode, which holds the functional and the shift clocks
+# side by side. The model so serves func, capture and shift alike: capture
+# runs the functional clocks, and no mode holds an arc that the merged one
+# lacks.
+#
+# The derates stay loaded, as at the tile. The inputs' setup and hold then
+# come from the derated paths and carry the top's own OCV, while the
+# clock-to-output arcs are written from nominal delays and take the chip's
+# cell derate on the instance. The tiles' models are derated the same way
+# here: their checks as written, their delay arcs by the constraints' 5%.
 set corner $::env(CORNER)
 read_kit $corner
 read_db $out/final.odb
 set ::clock_tree_built 1
 set ports_without_drivers 1
 read_top_mode all
-read_spef $out/final.spef
-
-# The derates are taken off before the model is written. With them loaded,
-# the writer made the host port's setup arcs at SS 29 ps looser than with
-# none, where OCV must make them tighter. The model so holds the corner's
-# nominal delays, and the chip's own OCV derates its instance like any cell.
-unset_timing_derate
+read_spef $::env(SPEF)
 write_timing_model -library_name ppg_top_$corner -cell_name ppg_top $::env(LIBERTY)
 
 # ABSTRACT
