@@ -270,37 +270,63 @@ def read_figures(path, report):
         report.stop(f"{path}: {error}")
     for line in lines:
         words = line.split()
-        if len(words) != 8 or words[0] != "path" or words[1] not in ("in", "out"):
+        if len(words) != 7 or words[0] != "path" or words[1] not in ("in", "out") \
+                or words[4] not in ("setup", "hold"):
             report.stop(f"{path}: unread line: {line}")
-        _, kind, start, end, check, corner, derate, slack = words
-        figures[(kind, start, end, check, corner, derate)] = float(slack)
+        try:
+            slack = float(words[6])
+        except ValueError:
+            report.stop(f"{path}: unread slack: {line}")
+        figures[tuple(words[1:6])] = slack
     if not figures:
         report.stop(f"{path} holds no figure")
     return figures
 
 
 def check_timing(arguments):
-    report = Report("timing")
+    """Each port arc of the model against flat timing: never optimistic by
+    more than the optimism limit, and pessimistic by no more than the limit
+    of its port (PORT=PS) or the general one."""
+    report = Report(f"timing {arguments.design}")
     model = read_figures(arguments.model, report)
     flat = read_figures(arguments.flat, report)
-    report.check(model.keys() == flat.keys(),
-                 f"paths of {arguments.model} and {arguments.flat} differ: "
-                 f"{sorted(model.keys() ^ flat.keys())[:3]}")
+    port_limits = {}
+    for item in arguments.pessimism_port:
+        port, _, value = item.partition("=")
+        port_limits[port] = float(value)
+    for key in sorted(flat.keys() - model.keys())[:5]:
+        report.check(False, "the model has no arc for flat's {} {} from {} to {} at {}".format(
+            key[3], key[0], key[1], key[2], key[4]))
+    for key in sorted(model.keys() - flat.keys())[:5]:
+        report.check(False, "flat timing has no path for the model's {} {} from {} to {} at {}".format(
+            key[3], key[0], key[1], key[2], key[4]))
     worst = {}
-    for key in sorted(model.keys() & flat.keys(), key=lambda key: (key[4], key[5], key[0], key[1], key[3])):
-        kind, start, end, check, corner, derate = key
+    for key in sorted(model.keys() & flat.keys()):
+        kind, start, end, check, corner = key
+        port = start if kind == "in" else end
         difference = model[key] - flat[key]
-        held = derate == "nominal" or kind == "out"
-        line = (f"views timing {corner} {derate} {check} {start} to {end}: model {model[key]:.1f} ps, "
-                f"flat {flat[key]:.1f} ps, {difference:+.1f} ps")
-        print(line if held else line + " (not held: a cell derate leaves the model's input checks nominal)")
-        if held:
-            report.check(abs(difference) <= arguments.limit,
-                         f"{corner} {derate} {check} from {start} to {end}: model {model[key]:.1f} ps against "
-                         f"flat {flat[key]:.1f} ps, {difference:+.1f} ps beyond the limit of {arguments.limit} ps")
-            worst[(corner, derate)] = max(worst.get((corner, derate), 0.0), abs(difference))
-    for (corner, derate), value in sorted(worst.items()):
-        print(f"views agreement {corner} {derate}: largest difference {value:.1f} ps (limit {arguments.limit} ps)")
+        limit = port_limits.get(port, arguments.pessimism)
+        where = f"{corner} {check} {kind} from {start} to {end}: model {model[key]:.2f} ps, flat {flat[key]:.2f} ps"
+        report.check(difference <= arguments.optimism,
+                     f"{where}, optimistic by {difference:.2f} ps (limit {arguments.optimism} ps)")
+        report.check(-difference <= limit,
+                     f"{where}, pessimistic by {-difference:.2f} ps (limit {limit} ps)")
+        entry = worst.setdefault(corner, {"arcs": 0, "optimistic": (-1e9, None), "pessimistic": (-1e9, None)})
+        entry["arcs"] += 1
+        entry["optimistic"] = max(entry["optimistic"], (difference, where))
+        if port not in port_limits:
+            entry["pessimistic"] = max(entry["pessimistic"], (-difference, where))
+    for corner, entry in sorted(worst.items()):
+        print(f"views agreement {arguments.design} {corner}: {entry['arcs']} arcs; most optimistic "
+              f"{entry['optimistic'][0]:+.2f} ps ({entry['optimistic'][1]}); most pessimistic "
+              f"{entry['pessimistic'][0]:.2f} ps ({entry['pessimistic'][1]})")
+    for port, limit in sorted(port_limits.items()):
+        differences = [flat[key] - model[key] for key in model.keys() & flat.keys()
+                       if (key[1] if key[0] == "in" else key[2]) == port]
+        report.check(differences, f"no arc of {port}, whose own limit is given")
+        if differences:
+            print(f"views agreement {arguments.design} {port}: {len(differences)} arcs, most pessimistic "
+                  f"{max(differences):.2f} ps (own limit {limit} ps)")
     report.close()
 
 
@@ -335,7 +361,10 @@ def main():
     timing = commands.add_parser("timing")
     timing.add_argument("--model", required=True)
     timing.add_argument("--flat", required=True)
-    timing.add_argument("--limit", type=float, required=True)
+    timing.add_argument("--design", required=True)
+    timing.add_argument("--optimism", type=float, required=True)
+    timing.add_argument("--pessimism", type=float, required=True)
+    timing.add_argument("--pessimism-port", action="append", default=[])
     signoff = commands.add_parser("signoff")
     signoff.add_argument("report")
     arguments = parser.parse_args()

@@ -1,16 +1,18 @@
 source flow/kit.tcl
 
-# Port paths of the top timed in one session at one corner, either as a chip
-# integrator sees them (SIDE model: the top's abstract and Liberty only) or
-# flat (SIDE flat: both levels' netlists and parasitics). FIGURES receives
-# one line per path and side of the check; the two sides are compared by
-# scripts/check_views.py.
+# Port arcs of one level timed in one session at one corner, either as an
+# integrator sees them (SIDE model: the level's abstract and Liberty in a
+# chip of one instance, with no derate on the model) or flat (SIDE flat: the
+# netlists and sign-off's parasitics, with the sign-off derates). FIGURES
+# receives one line per arc and check; scripts/check_views.py compares the
+# two sides.
+set design $::env(DESIGN)
 set side $::env(SIDE)
 set corner $::env(CORNER)
 set figures_file $::env(FIGURES)
 
 proc stop {message} {
-    puts "CHECK FAIL: $::side $::corner: $message"
+    puts "CHECK FAIL: $::design $::side $::corner: $message"
     puts "0 passed, 1 failed"
     exit 1
 }
@@ -22,41 +24,28 @@ proc read_text {file} {
     return $text
 }
 
-file mkdir [file dirname $figures_file]
-if {![info exists kit_libs($corner)]} {
-    stop "no corner $corner in the kit"
-}
-if {$side ni {model flat}} {
-    stop "no side $side"
-}
-
-# PATHS
-# From an input to the registers of a clock, or from the registers of a
-# clock to an output: the host port, the reset and a scan input in shift,
-# and the host, DAC and scan outputs. scan_en is left out: its checks at the
-# group muxes' selects are false in the constraints, and the model, whose
-# writer leaves out exceptions with -to, keeps them.
-set paths {
-    {host_in_data[3]} ring_clk
-    rst_n clk
-    {scan_in[2]} scan_clk1
-    ring_clk {host_out_data[5]}
-    clk {dac0_data[0]}
-    clk {dac5_marker[1]}
-    clk {dac6_data[63]}
-    scan_clk3 {scan_out[7]}
-}
-
-if {$side eq "model"} {
-    # DESIGN
-    # A chip of one instance of the top, written from the abstract's pins
-    set lef $::env(LEF)
-    set liberty $::env(LIBERTY)
-    foreach file [list $lef $liberty] {
+proc require_files {files} {
+    foreach file $files {
         if {![file exists $file]} {
             stop "no file $file"
         }
     }
+}
+
+file mkdir [file dirname $figures_file]
+if {![info exists kit_libs($corner)]} {
+    stop "no corner $corner in the kit"
+}
+if {$side ni {model flat} || $design ni {ppg_tile ppg_top}} {
+    stop "no side $side of $design"
+}
+
+if {$side eq "model"} {
+    # DESIGN
+    # A chip of one instance of the level, written from the abstract's pins
+    set lef $::env(LEF)
+    set liberty $::env(LIBERTY)
+    require_files [list $lef $liberty]
     set buses [dict create]
     set scalars [dict create]
     set pin ""
@@ -99,7 +88,7 @@ if {$side eq "model"} {
     }
     set wrapper [file rootname $figures_file].chip.v
     set channel [open $wrapper w]
-    puts $channel "module ppg_chip ([join [dict keys $scalars] {, }]);"
+    puts $channel "module chip ([join [dict keys $scalars] {, }]);"
     dict for {name direction} $scalars {
         if {[dict exists $buses $name]} {
             set bits [dict get $buses $name]
@@ -108,7 +97,7 @@ if {$side eq "model"} {
             puts $channel "  $direction $name;"
         }
     }
-    puts $channel "  ppg_top u_top ([join [lmap name [dict keys $scalars] {format ".%s(%s)" $name $name}] {, }]);"
+    puts $channel "  $design u_block ([join [lmap name [dict keys $scalars] {format ".%s(%s)" $name $name}] {, }]);"
     puts $channel "endmodule"
     close $channel
 
@@ -116,23 +105,25 @@ if {$side eq "model"} {
     read_lef $lef
     read_liberty $liberty
     read_verilog $wrapper
-    if {[catch {link_design ppg_chip} message]} {
+    if {[catch {link_design chip} message]} {
         stop "link of the chip failed: $message"
     }
-    if {[get_property [get_cells u_top] ref_name] ne "ppg_top"} {
-        stop "u_top is no instance of ppg_top"
+    if {[get_property [get_cells u_block] ref_name] ne $design} {
+        stop "u_block is no instance of $design"
     }
+
+    # The chip's derates on the instance: 5% early and late on its delay
+    # arcs, as on any cell, and none on its checks, which carry the level's
+    # own OCV
+    set_timing_derate -early -cell_delay 0.95
+    set_timing_derate -late -cell_delay 1.05
 } else {
     # DESIGN
-    # As in flat timing: the top's netlist with every tile instance expanded
-    # into the tile's netlist, and each tile's parasitics read at its path.
-    set tiles $::env(TILES)
-    foreach file [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(TILE_NETLIST) $::env(TILE_SPEF) \
-            $kit_sram_lib {*}$kit_libs($corner)] {
-        if {![file exists $file]} {
-            stop "no file $file"
-        }
-    }
+    # The level's netlist, at the top with every tile instance expanded into
+    # the tile's netlist and each tile's parasitics read at its path
+    set netlist $::env(NETLIST)
+    set spef $::env(SPEF)
+    require_files [list $netlist $spef $kit_sram_lib {*}$kit_libs($corner)]
     read_lef $kit_tech_lef
     foreach lef $kit_cell_lefs {
         read_lef $lef
@@ -142,28 +133,45 @@ if {$side eq "model"} {
         read_liberty $lib
     }
     read_liberty $kit_sram_lib
-    read_verilog $::env(TILE_NETLIST)
-    read_verilog $::env(TOP_NETLIST)
-    if {[catch {link_design -hier ppg_top} message] || $message == 0} {
-        stop "link of ppg_top failed: $message"
+    if {$design eq "ppg_top"} {
+        require_files [list $::env(TILE_NETLIST) $::env(TILE_SPEF)]
+        read_verilog $::env(TILE_NETLIST)
     }
-    foreach tile $tiles {
-        if {[llength [get_cells -quiet $tile/*]] == 0} {
-            stop "$tile links as an empty box"
-        }
-        if {[catch {read_spef -path $tile $::env(TILE_SPEF)} message]} {
-            stop "read_spef -path $tile: $message"
+    read_verilog $netlist
+    if {[catch {link_design -hier $design} message] || $message == 0} {
+        stop "link of $design failed: $message"
+    }
+    if {$design eq "ppg_top"} {
+        foreach tile $::env(TILES) {
+            if {[llength [get_cells -quiet $tile/*]] == 0} {
+                stop "$tile links as an empty box"
+            }
+            if {[catch {read_spef -path $tile $::env(TILE_SPEF)} message]} {
+                stop "read_spef -path $tile: $message"
+            }
         }
     }
-    if {[catch {read_spef $::env(TOP_SPEF)} message]} {
-        stop "read_spef $::env(TOP_SPEF): $message"
+    if {[catch {read_spef $spef} message]} {
+        stop "read_spef $spef: $message"
+    }
+
+    # Sign-off's derates: 5% early and late on every cell and net, 10% on
+    # the SRAM, which has a typical view only
+    set_timing_derate -early -cell_delay 0.95
+    set_timing_derate -late -cell_delay 1.05
+    set_timing_derate -early -net_delay 0.95
+    set_timing_derate -late -net_delay 1.05
+    if {$design eq "ppg_top"} {
+        set_timing_derate -early -cell_delay 0.90 [get_lib_cells fakeram_256x64]
+        set_timing_derate -late -cell_delay 1.10 [get_lib_cells fakeram_256x64]
     }
 }
 
-# CONSTRAINTS
-# The constraints' clocks, all at once, with no uncertainty. Each path is
-# given zero delay outside the top, so its slack reads as the margin that
-# the top leaves of the clock period.
+# CLOCKS
+# The level's clocks with no uncertainty and no latency outside the level.
+# Each is exclusive of the others, so an arc is launched and captured by
+# one clock.
+set clocks {clk ring_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 foreach phase {0 1 2 3} {
@@ -171,65 +179,83 @@ foreach phase {0 1 2 3} {
     create_clock -name scan_clk$phase -period 10000 -waveform [list $rise [expr {$rise + 5000}]] \
         [get_ports scan_clk$phase]
 }
-set_clock_groups -logically_exclusive -group {clk ring_clk} -group {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
+set_clock_groups -logically_exclusive {*}[concat {*}[lmap clock $clocks {list -group $clock}]]
 set_propagated_clock [all_clocks]
 set_load 10 [all_outputs]
-foreach {from to} $paths {
-    foreach name [list $from $to] {
-        if {[lsearch -exact [all_clocks] $name] < 0 && [llength [get_ports -quiet $name]] == 0} {
-            stop "no port $name"
+
+# The group clock muxes' selects change only while every clock is parked
+# low, so their gating checks are false in every mode, as in the flow's
+# merged mode. The models leave them out.
+if {$side eq "flat"} {
+    set selects {}
+    foreach pattern {u_clk_mux* u_ring_clk_mux* u_core_clock_mux* u_ring_clock_mux*
+            u_lane*/u_clk_mux* u_lane*/u_ring_clk_mux*} {
+        foreach pin {A2 B2} {
+            lappend selects {*}[get_pins -quiet $pattern/u_select/$pin]
         }
     }
-    if {[llength [get_clocks -quiet $from]]} {
-        set_output_delay 0 -clock $from [get_ports $to]
-    } else {
-        set_input_delay 0 -clock $to [get_ports $from]
+    if {![llength $selects]} {
+        stop "no clock mux select"
     }
+    set_false_path -to $selects
+}
+
+set inputs {}
+foreach port [get_ports -quiet *] {
+    set name [get_full_name $port]
+    if {[get_property $port direction] eq "input" && $name ni $clocks} {
+        lappend inputs $name
+    }
+}
+set outputs [lsort [lmap port [all_outputs] {get_full_name $port}]]
+set inputs [lsort $inputs]
+if {![llength $inputs] || ![llength $outputs]} {
+    stop "no input or no output port"
 }
 
 # FIGURES
-# Each path nominal, and then with the constraints' OCV: 5% early and late
-# on every cell and net of the flat design, 10% on the SRAM. The model holds
-# the corner's nominal delays, so the chip derates its instance by 5% as it
-# would any cell. That covers its delay arcs exactly; its setup and hold
-# arcs at the inputs are checks, which a cell derate leaves as they are.
-proc record_paths {channel derate} {
-    foreach {from to} $::paths {
-        if {[llength [get_clocks -quiet $from]]} {
-            set kind out
-            set ends [list -from [get_clocks $from] -to [get_ports $to]]
-        } else {
-            set kind in
-            set ends [list -from [get_ports $from] -to [get_clocks $to]]
-        }
-        foreach {check delay} {setup max hold min} {
-            set found [find_timing_paths {*}$ends -path_delay $delay -group_path_count 1 -sort_by_slack]
-            if {![llength $found]} {
-                stop "no $check path from $from to $to"
-            }
-            set slack [get_property [lindex $found 0] slack]
-            if {![string is double -strict $slack]} {
-                stop "$check slack from $from to $to is $slack"
-            }
-            set line [format "path %s %s %s %s %s %s %.1f" $kind $from $to $check $::corner $derate $slack]
-            puts $line
-            puts $channel $line
-            incr ::recorded
-        }
-    }
-}
-
+# For each clock in turn every input and output gets a zero delay against
+# it. An input's arc to the clock is its worst path to what the clock
+# captures; an output's arc from the clock is its worst path from what the
+# clock launches. Arcs with no path in the corner's session are not listed.
 set recorded 0
 set channel [open $figures_file w]
-record_paths $channel nominal
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-if {$side eq "flat"} {
-    set_timing_derate -early -net_delay 0.95
-    set_timing_derate -late -net_delay 1.05
-    set_timing_derate -early -cell_delay 0.90 [get_lib_cells fakeram_256x64]
-    set_timing_derate -late -cell_delay 1.10 [get_lib_cells fakeram_256x64]
+proc record {kind from to check slack} {
+    if {![string is double -strict $slack]} {
+        stop "$check slack from $from to $to is $slack"
+    }
+    puts $::channel [format "path %s %s %s %s %s %.2f" $kind $from $to $check $::corner $slack]
+    incr ::recorded
 }
-record_paths $channel ocv
+
+foreach clock $clocks {
+    set_input_delay 0 -clock $clock [get_ports $inputs]
+    set_output_delay 0 -clock $clock [get_ports $outputs]
+    foreach {check delay} {setup max hold min} {
+        foreach input $inputs {
+            set found [find_timing_paths -from [get_ports $input] -to [get_clocks $clock] \
+                -path_delay $delay -group_path_count 1 -sort_by_slack]
+            if {[llength $found]} {
+                record in $input $clock $check [get_property [lindex $found 0] slack]
+            }
+        }
+        set found [find_timing_paths -from [get_clocks $clock] -to [get_ports $outputs] \
+            -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+        foreach path $found {
+            set start [get_full_name [get_property $path startpoint]]
+            if {[llength [get_ports -quiet $start]]} {
+                continue
+            }
+            set end [get_full_name [get_property $path endpoint]]
+            record out $clock $end $check [get_property $path slack]
+        }
+    }
+    unset_input_delay -clock $clock [get_ports $inputs]
+    unset_output_delay -clock $clock [get_ports $outputs]
+}
 close $channel
+if {!$recorded} {
+    stop "no port arc"
+}
+puts "$design $side $corner: $recorded arcs of [llength $inputs] inputs and [llength $outputs] outputs"
 puts "$recorded passed, 0 failed"
