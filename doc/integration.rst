@@ -191,6 +191,53 @@ runs of it break the protocol on purpose and fail as expected:
 - ``scan_en`` lowered while ``ring_clk`` runs, with the other clocks parked,
   corrupts chains 0, 1, 4, 5, 6 and 7.
 
+Timing views
+------------
+
+Each level's Liberty model is written for SS, TT and FF, one corner a
+session, from the routed layout and sign-off's own parasitics, which are also
+the hand-off SPEF. The 5% OCV derates of the sign-off constraints are loaded
+while it is written, and its two kinds of arc take them differently:
+
+- Setup and hold at the inputs come from the derated paths (data late and
+  capture clock early for setup, the reverse for hold). They carry the
+  block's own OCV, so the chip must not derate them again: no
+  ``-cell_check`` derate on the instance.
+- Clock-to-output arcs hold the corner's nominal delays. The chip derates
+  them as it derates any cell, 5% early and late on cell delays. Every cell
+  and wire of such a path takes the same 5% in flat timing, so the scaled
+  arc equals the flat path.
+
+A chip whose constraints carry the usual global derates of 5% on cells and
+nets therefore needs nothing special for the instance. The top's sign-off
+times the tiles through their models in the same way.
+
+``make check-views`` holds the models to this use. It times every port arc
+of each level, ``scan_en`` included, from the abstract and Liberty alone in
+a chip of one instance with the 5% cell derate, and again flat from the
+netlists and sign-off's parasitics with the sign-off derates, at SS, TT and
+FF. A model may read optimistic by no more than 0.1 ps, the interpolation
+error of its tables, and pessimistic by no more than 2 ps. ``scan_en`` may
+read up to 50 ps pessimistic, because the model keeps the clock muxes'
+gating checks on it, which the constraints make false.
+
+The last check-views run, on the layouts of the release commit's build
+(``make handoff check-views``), gave:
+
+============ ====== ===== =============== ================ ===========
+Level        Corner Arcs  Most optimistic Most pessimistic ``scan_en``
+============ ====== ===== =============== ================ ===========
+``ppg_tile`` SS     472   +0.01 ps        0.31 ps          45.0 ps
+``ppg_tile`` TT     472   +0.01 ps        0.20 ps
+``ppg_tile`` FF     472   +0.00 ps        0.15 ps
+``ppg_top``  SS     2284  +0.03 ps        1.33 ps          45.0 ps
+``ppg_top``  TT     2284  +0.02 ps        0.95 ps
+``ppg_top``  FF     2284  +0.01 ps        0.67 ps
+============ ====== ===== =============== ================ ===========
+
+The ``scan_en`` column is its worst pessimism over the three corners, which
+the other columns leave out.
+
 SRAM model
 ----------
 
@@ -236,7 +283,4 @@ What the runs leave out:
   extracts no device, and it checks the tiles only at their pins, leaving
   their inside to the tile's own sign-off.
 - The DRC deck of run ``ppg_top`` ran on 236 of the die's 1,176 windows.
-- The block's timing models for the chip are written without OCV derates;
-  with the chip's own 5% applied, input setup and hold read up to 33 ps
-  optimistic at SS and 19 ps at FF (``make check-views``).
 - Only static drop is analysed.

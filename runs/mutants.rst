@@ -71,3 +71,40 @@ tile  control      16 of 20            16 of 20
 
 The row ``ppg_top:mutants:control`` in ``signoff/pending`` carries this,
 with the run that shows it.
+
+What sign-off's proofs gave
+---------------------------
+
+Sign-off replaces a mutant that a proof shows to change no output, and the
+run printed "0 others proved equivalent" for the control draw. We read its
+mutant folder of run mut_top (``mutants/mutants.csv`` and the logs under
+``mutants/proofs``); the folder of run ppg_top holds the same verdicts and
+logs. Each survivor went through two proofs:
+
+- A proof over the whole design (``proofN.log``, ABC's ``dprove`` under a
+  CPU limit of 20 s). Its log is empty for every mutant of the run, caught
+  or not, so the limit ended each one before it printed anything. It
+  decided none of them.
+- A proof over a miter that the run writes for the survivor alone
+  (``spreadN.log``, ABC's ``pdr`` under a CPU limit of 36 s).
+
+====== ======= =============================================================
+Mutant Draw    Second proof (``spreadN.log``)
+====== ======= =============================================================
+90     control disproved: an output of the miter differs in frame 24 from
+               a start of zeros (1.1 s). This agrees with the simulated
+               difference, ``host_in_ready`` rising one ring cycle earlier.
+96     control undecided: empty log, ended by the limit before printing
+98     control undecided: empty log, ended by the limit before printing
+100    control undecided: empty log, ended by the limit before printing
+105    control undecided: empty log, ended by the limit before printing
+106    control undecided: empty log, ended by the limit before printing
+109    control undecided: ``pdr`` had reached frame 26 at 23 s when the limit
+               ended it
+15     all     disproved in frame 0 (the shift clock's select in one group
+               clock mux; the all draw passes with 29 of 30)
+====== ======= =============================================================
+
+So no survivor of the control draw was proved equivalent. One is disproved,
+by a difference that the specification leaves free, and six stay undecided
+within sign-off's limits. These figures are the ones the pending row cites.
