@@ -83,4 +83,10 @@ R13 Seven control mutants of the top survive,    medium   A directed check for e
                                                           round trip after a ring reset, overrun                                                beyond one
                                                           clear after a stop                                                                    ``host_in_ready``
                                                                                                                                                 cycle
+R14 The top's timing model, written with the     high     Both levels' models are written from         ``make check-views``: every port arc of  closed: at most +0.03
+    derates taken off, holds nominal input                sign-off's extraction with the derates       both levels at SS, TT and FF against     ps optimistic, 1.33 ps
+    checks, which a chip's cell derate leaves             loaded, so the input checks carry the        flat timing with the sign-off derates;   pessimistic, scan_en
+    as they are: 29 to 33 ps optimistic at SS             block's OCV; the clock-to-output arcs stay   the nominal model of the top fails it    45 ps (release 1.0,
+    under the chip's OCV                                  nominal and take the instance's 5% cell      as a bad input                           commit 3a402dd)
+                                                          derate, which scales them exactly
 === ============================================ ======== ============================================ ======================================== ======================

@@ -30,14 +30,14 @@ cleanly only while both of their inputs are low, which sets the scan protocol
 below.
 
 The flat timing of both levels together (``make check-flat`` on the final
-layouts of the make signoff run of commit c1caf39) measured these insertion
+layouts of release 1.0, commit 3a402dd) measured these insertion
 delays from the top's clock ports to the registers of both levels:
 
 ============ ================================ ================================
 Clock        SS insertion, skew               FF insertion, skew
 ============ ================================ ================================
-``clk``      350.1 to 487.7 ps, 141.9 ps      216.0 to 309.8 ps, 103.1 ps
-``ring_clk`` 370.3 to 441.8 ps, 82.5 ps       234.7 to 275.4 ps, 54.7 ps
+``clk``      346.3 to 539.9 ps, 141.9 ps      215.5 to 331.8 ps, 104.3 ps
+``ring_clk`` 384.1 to 450.9 ps, 74.6 ps       241.1 to 282.6 ps, 55.3 ps
 ============ ================================ ================================
 
 The DAC pins are timed against the mean arrival of ``clk`` at the tile's
@@ -221,7 +221,7 @@ error of its tables, and pessimistic by no more than 2 ps. ``scan_en`` may
 read up to 50 ps pessimistic, because the model keeps the clock muxes'
 gating checks on it, which the constraints make false.
 
-The last check-views run, on the layouts of the release commit's build
+Release 1.0's check-views run, on a clean checkout of commit 3a402dd
 (``make handoff check-views``), gave:
 
 ============ ====== ===== =============== ================ ===========
@@ -259,23 +259,25 @@ typical-only timing view. Everything that rests on it is an estimate:
 Sign-off status
 ---------------
 
-As of the make signoff run of commit c1caf39, the tile is signed off and the
-top is not.
+Release 1.0 (commit 3a402dd) signs off the tile and not the top.
 
-============== ============= ========================= ====================================
-Run            Level         Verdict                   Open items
-============== ============= ========================= ====================================
-ppg_tile       ``ppg_tile``  SIGNOFF PASS, 28 checks   none
-ppg_top        ``ppg_top``   SIGNOFF OPEN, 28 checks   mutants
-                             passed
-ppg_tile_shift ``ppg_tile``  power and ir pass         partial run, shift workload only
-ppg_top_shift  ``ppg_top``   power and ir pass         partial run, shift workload only
-============== ============= ========================= ====================================
+=============== ============= ============================ ====================================
+Run             Level         Verdict                      Open or failed
+=============== ============= ============================ ====================================
+ppg_tile        ``ppg_tile``  SIGNOFF PASS at its release  none
+                              run, 28 checks
+ppg_top         ``ppg_top``   SIGNOFF OPEN, 28 checks      mutants
+                              passed
+ppg_top_release ``ppg_top``   SIGNOFF FAIL at its release  mutants
+                              run, 29 checks passed
+ppg_tile_shift  ``ppg_tile``  power and ir pass            partial run, shift workload only
+ppg_top_shift   ``ppg_top``   power and ir pass            partial run, shift workload only
+=============== ============= ============================ ====================================
 
-The open item of run ``ppg_top`` is the control-logic mutants: 13 of 20
-caught, 65% against the 70% limit. Each of the seven survivors has a
-directed check in the testbench, and none changes a DAC sample or marker in
-any bench run (run record "Mutants and the testbench").
+The one item open at the top is the control-logic mutants: 13 of 20 caught,
+65% against the 70% limit. Each of the seven survivors has a directed check
+in the testbench, and none changes a DAC sample or marker in any bench run
+(run record "Mutants and the testbench").
 
 What the runs leave out:
 

@@ -28,6 +28,10 @@ so_top_v4, partial          7d5c7ce top   GDS, routing, drc   +94.8    0     +12
 ppg_tile, make signoff      c1caf39 tile  GDS, SIGNOFF PASS   +34.8    0     +11.8    0        0     3,569
 ppg_top, make signoff       c1caf39 top   GDS, SIGNOFF OPEN   +99.7    0     +13.0    14 edges 0     2,540
 flat, make signoff          c1caf39 both  GDS, flat timing    +25.7    0     +10.2    n/a      n/a   n/a
+ppg_tile, release 1.0       3a402dd tile  GDS, SIGNOFF PASS   +34.8    0     +11.8    0        0     3,569
+ppg_top, release 1.0        3a402dd top   GDS, SIGNOFF OPEN   +45.7    0     +15.1    14 edges 0     2,531
+ppg_top_release             3a402dd top   GDS, SIGNOFF FAIL   +45.7    0     +15.1    14 edges 0     2,531
+flat, release 1.0           3a402dd both  GDS, flat timing    +16.8    0     +5.7     n/a      n/a   n/a
 =========================== ======= ===== =================== ======== ===== ======== ======== ===== =========
 
 The tile's power on the functional workload, with the ring clock at 10 ns,
@@ -91,3 +95,15 @@ mutants open (13 of 20). The top's functional workload draws 161.1 mW with
 at its own 2.13 mW, 45.96 mW with 0.65% and 0.61% (runs ppg_top and
 ppg_top_shift, estimates on the SRAM's model). The top's figures in
 ``runs/signoff.csv`` were written by that run's ``--record``.
+
+Release 1.0 is ``make signoff RELEASE=1`` on a clean checkout of commit
+3a402dd (195 min 5 s). The tile's models are now written from sign-off's
+extraction with the derates loaded, so the top was laid out again on them:
+its setup slack fell from +99.7 to +45.7 ps and its hold rose from +13.0 to
++15.1 ps, with the same outline and 18,442 placed cells. The tile's layout
+did not change, and its release run gave the figures of run ``ppg_tile``
+of 67a4499 again. The top's release run gave SIGNOFF FAIL on the control
+mutants alone, with its figures equal to the ordinary run's. Flat hold in
+shift at FF fell from +10.2 to +5.7 ps, on ``scan_in[2]`` into sequencer 1,
+whose input delay counts from the mean arrival of ``scan_clk1`` at the
+tiles' registers.
