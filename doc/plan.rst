@@ -532,6 +532,35 @@ its two SRAMs and sequencers, with the SRAM pins (west edge, M4) facing their
 sequencer. The first estimate of the die is 632 x 224 um. Tiles route on M1 to
 M6 and the top on M1 to M7, with M8 and M9 for power only.
 
+The spine is sized by its SRAMs. Each column's two SRAMs stand level, lane N's
+east of the column's middle in R0 and lane N+4's west of it in MY, with their
+pin edges 15.36 um either side of the middle. The gap between them lies under
+the tiles' symbol, ring and scan pins (13.44 um either side of the middle)
+and holds the column's two sequencers, its distribution and its clock mux.
+The spine's height follows from three figures:
+
+- The SRAM row. The SRAM is 42.00 um tall and its halo 1.08 um above and
+  below, so the row takes 44.16 um, or 164 rows of 0.27 um.
+- The logic. The top's own cells are about 2,540 um2, 470 to 590 um2 in each
+  column and 320 um2 more at the west end for the register node and the ring
+  master. Each column's gap holds about 1,190 um2 of rows beside the SRAMs,
+  so the logic needs no rows beyond the SRAM row.
+- The routes past the SRAMs. An SRAM closes M1 to M4 over its 16.72 um, so
+  only M6 crosses it horizontally, and up to 341 nets have pins on both
+  sides of one SRAM. Over 42 um M6 gives about 430 usable tracks after the
+  routing adjustment and the straps. A band of rows along each tile row
+  gives the register node's broadcast and the ring and scan hops their way
+  past the SRAMs by the tiles' pins. Six rows a band left three gcell edges
+  over capacity at the north band after timing repair. Eight rows a band
+  leave none.
+
+The spine is therefore 164 + 2 x 8 = 180 rows, 48.60 um. Each tile moves by
+less than one gcell along the pin grid, so that the gcell holding its DAC
+landing pins is clear of the notch's obstruction. With the landing pins in a
+gcell that the obstruction mostly covers, global routing counts no track
+there, which overflowed 14 edges at the outer notch ends of the previous
+floorplan.
+
 Each of the top's DAC ports is the serializer's landing pin, a pin of its own
 just inside its tile's notch. It lies on the tile pin's layer and track
 (M4 on the notch's upright edge, M5 on its level edge), from 0.864 to 0.984 um
@@ -541,16 +570,16 @@ its edge, and on every other layer up to M7 it is obstructed whole, so the
 serializer has the rest of the notch. The pin table for the serializer is in
 the integration notes.
 
-The outlines are fixed from RTL freeze on:
+The outlines, the tile's fixed from RTL freeze on and the top's from its spine above:
 
 ============ ========== =========== ============ ==========================================
 Level        Width (um) Height (um) Area (um2)   Basis
 ============ ========== =========== ============ ==========================================
 ``ppg_tile`` 129.60     64.80       8,398.1      L of 6,298.6 um2 at 58% planned utilization
                                                  (57.1% routed)
-``ppg_top``  555.36     208.68      115,892.5    the top's floorplan: four tile widths, three
-                                                 10.8 um channels, two tile heights and a
-                                                 276-row spine
+``ppg_top``  555.36     182.76      101,497.6    the top's floorplan: four tile widths, three
+                                                 channels of 10.8 to 10.9 um, two tile heights
+                                                 and a 180-row spine
 ============ ========== =========== ============ ==========================================
 
 Power

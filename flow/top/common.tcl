@@ -34,5 +34,20 @@ proc read_top_mode {mode} {
         # scan_en is held by case analysis in every real mode, so no shift
         # clock ever captures it
         set_false_path -from [get_ports scan_en] -to [get_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
+
+        # The merged mode times scan_in against the shift phases alone. In
+        # func and capture the register that begins a chain on clk takes
+        # scan_in against clk with half a period, and chains 2 and 3 begin
+        # in column 1, some 200 um from the pins, so that budget is added.
+        set core [at_mean_arrival clk]
+        set ring_starts [own_registers ring_clk]
+        foreach port [get_ports {scan_in[*]}] {
+            set starts [get_fanout -from $port -endpoints_only -only_cells -flat]
+            if {[llength [lmap cell $starts { if {$cell ni $ring_starts} continue; set cell }]]} {
+                continue
+            }
+            set_input_delay {*}$core -max 500 -add_delay $port
+            set_input_delay {*}$core -min 0 -add_delay $port
+        }
     }
 }

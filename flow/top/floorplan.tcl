@@ -15,14 +15,26 @@ proc um {value} {
 # Two rows of four tiles about a horizontal spine. A plain channel of 10.8 um
 # lies between the tiles of a pair and between the pairs, so the die is four
 # tile widths and three channels wide, with a little over 2 um at each edge
-# for putting the tiles' pins on track. The spine holds the SRAMs (42 um
-# tall) with room for the sequencers beside them, and is 276 rows high.
+# for putting the tiles' pins on track. Each column's two SRAMs stand level
+# in the spine, which is one SRAM (42 um) with its halo above and below,
+# rounded up to 164 rows, and eight more rows along each tile row. The spine's
+# logic fits beside the SRAMs, but the SRAMs close M1 to M4 over a quarter
+# of every column, and the register node's broadcast to the columns and the
+# ring and scan hops between tiles would cross them on M6 alone. The two
+# bands of eight rows are their way past the SRAMs, by the tiles' pins.
 set tile_master [[$block findInst u_lane0] getMaster]
 set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
 set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
+set sram_master [[$block findInst u_sram0/u_ram] getMaster]
+set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+set halo_x 2.16
+set halo_y 1.08
 set channel 10.8
 set margin 2.16
-set spine [expr {276 * $kit_row_height}]
+set edge_rows 8
+set spine_rows [expr {int(ceil(($sram_height + 2 * $halo_y) / $kit_row_height - 1e-6)) + 2 * $edge_rows}]
+set spine [expr {$spine_rows * $kit_row_height}]
 set die_width [expr {2 * $margin + 4 * $tile_width + 3 * $channel + 0.24}]
 set die_height [expr {2 * $margin + 2 * $tile_height + $spine + 0.24}]
 set spine_bottom [expr {$margin + $tile_height}]
@@ -33,8 +45,8 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
         [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
     -site $kit_site
 source $kit_tracks_script
-puts [format "die %.2f x %.2f um, tiles %.2f x %.2f um, spine %.2f to %.2f um" \
-    $die_width $die_height $tile_width $tile_height $spine_bottom $spine_top]
+puts [format "die %.2f x %.2f um, tiles %.2f x %.2f um, spine %.2f to %.2f um (%d rows)" \
+    $die_width $die_height $tile_width $tile_height $spine_bottom $spine_top $spine_rows]
 
 # MACRO ORIGINS
 # A macro's M4 and M5 pins must land on the top's tracks (0.012 um plus
@@ -49,41 +61,131 @@ proc on_grid {value size mirrored} {
     expr {$offset + 0.048 * ceil(($value - $offset) / 0.048 - 1e-6)}
 }
 
+# LANDING GCELLS
+# A DAC landing pin lies 0.864 to 0.984 um beyond its notch edge, and the
+# notch is obstructed on the pin's layer from 1.08 um beyond it. Global
+# routing counts no free track in a gcell (0.57 um) that the obstruction
+# mostly covers, so a landing pin in such a gcell is over capacity before
+# detailed routing. Each tile therefore moves along the pin grid to the
+# nearest place where the gcell holding its landing pins is clear of the
+# obstruction, a shift of less than one gcell.
+set gcell 0.57
+set landing_near 0.864
+set landing_far 0.984
+set landing_band 1.08
+
+proc landing_clear {edge inward} {
+    set pin [expr {$edge + $inward * ($::landing_near + $::landing_far) / 2}]
+    set low [expr {floor($pin / $::gcell) * $::gcell}]
+    if {$inward > 0} {
+        return [expr {$low + $::gcell <= $edge + $::landing_band + 1e-6}]
+    }
+    expr {$low >= $edge - $::landing_band - 1e-6}
+}
+
+# Nearest origin on the pin grid, tried in the given directions, whose notch
+# edge (half the size in) leaves the landing gcells clear
+proc landing_place {value size mirrored inward directions} {
+    set start [on_grid $value $size $mirrored]
+    for {set step 0} {$step <= 12} {incr step} {
+        foreach direction $directions {
+            set place [expr {$start + $direction * 0.048 * $step}]
+            if {[landing_clear [expr {$place + $size / 2}] $inward]} {
+                return $place
+            }
+        }
+    }
+    error "no origin near $value um keeps the landing pins' gcell clear"
+}
+
 # TILES
 # The north row is R0, MY, R0, MY, so every spine edge faces south and the
 # notches of a pair meet at the die's north edge; the south row is MX, R180,
-# MX, R180. Lane N is in column N mod 4.
+# MX, R180. Lane N is in column N mod 4. A row moves only away from the
+# spine, so the SRAMs always fit.
 set north_orients {R0 MY R0 MY}
 set south_orients {MX R180 MX R180}
-set north_y [on_grid $spine_top $tile_height 0]
-set south_y [on_grid $margin $tile_height 1]
+set north_y [landing_place $spine_top $tile_height 0 1 {1}]
+set south_y [landing_place $margin $tile_height 1 -1 {-1}]
 set next_x $margin
 for {set column 0} {$column < 4} {incr column} {
-    set x($column) [on_grid $next_x $tile_width [expr {$column % 2}]]
+    set mirrored [expr {$column % 2}]
+    set x($column) [landing_place $next_x $tile_width $mirrored [expr {$mirrored ? -1 : 1}] {1 -1}]
     set next_x [expr {$x($column) + $tile_width + $channel}]
     place_macro -macro_name u_lane$column -location [list $x($column) $north_y] \
         -orientation [lindex $north_orients $column]
     place_macro -macro_name u_lane[expr {$column + 4}] -location [list $x($column) $south_y] \
         -orientation [lindex $south_orients $column]
 }
+if {$x(3) + $tile_width > $die_width - $core_margin || $north_y + $tile_height > $die_height - $core_margin} {
+    error [format "the tiles reach (%.3f, %.3f) um, past the core" \
+        [expr {$x(3) + $tile_width}] [expr {$north_y + $tile_height}]]
+}
+puts [format "tiles at x %.3f %.3f %.3f %.3f um, y %.3f and %.3f um" \
+    $x(0) $x(1) $x(2) $x(3) $south_y $north_y]
 
 # SRAMS
-# Each column's part of the spine holds the SRAMs of its two lanes. Their
-# pins (west edge, M4) face their sequencers, which sit in the middle of the
-# column by the tiles' symbol pins: lane N's SRAM east of the middle in R0 by
-# the north edge of the spine, lane N+4's west of it in MY by the south edge.
-set sram_master [[$block findInst u_sram0/u_ram] getMaster]
-set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
-set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
-set sram_gap 8.64
+# Each column's two SRAMs stand level, halfway between the tile rows, with
+# their pins (west edge, M4) facing each other across the middle of the
+# column: lane N's east of the middle in R0, lane N+4's west of it in MY.
+# The gap between them lies under the tiles' symbol pins (14 um either side
+# of the middle) and holds the column's two sequencers, its distribution and
+# its clock mux.
+set sram_gap 15.36 ;# column middle to each SRAM's pin edge
+set tile_bottom [expr {$south_y + $tile_height}]
+set sram_y [on_grid [expr {($tile_bottom + $north_y - $sram_height) / 2}] 0 0]
+if {$sram_y - $halo_y < $tile_bottom - 1e-6 || $sram_y + $sram_height + $halo_y > $north_y + 1e-6} {
+    error [format "SRAMs at %.3f um with their halos do not fit between the tiles (%.3f to %.3f um)" \
+        $sram_y $tile_bottom $north_y]
+}
+
+# The spine's M5 straps, a VSS and a VDD strap every 5.4 um, cross each
+# SRAM's M4 supply pins. Where a strap only grazes the end of a pin, the grid
+# falls back on a single cut of the technology's own VIA45, which the DEF
+# does not define and the floorplan check cannot read. Each SRAM moves
+# outward on the 0.048 um grid until the ends of its supply pins lie clear of
+# the straps.
+set m5_offset 0.3
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set supply_low $sram_width
+set supply_high 0.0
+foreach pin_name {VDD VSS} {
+    foreach mpin [[$sram_master findMTerm $pin_name] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            set supply_low [expr {min($supply_low, double([$shape xMin]) / $dbu)}]
+            set supply_high [expr {max($supply_high, double([$shape xMax]) / $dbu)}]
+        }
+    }
+}
+
+proc clear_of_straps {x direction} {
+    for {set step 0} {$step <= 20} {incr step} {
+        set place [expr {$x + $direction * 0.048 * $step}]
+        set clear 1
+        foreach end [list [expr {$place + $::supply_low}] [expr {$place + $::supply_high}]] {
+            foreach centre [list 0.0 [expr {$::m5_width + $::m5_spacing}]] {
+                set phase [expr {fmod($end - $::core_margin - $::m5_offset - $centre, $::m5_pitch)}]
+                set phase [expr {$phase - $::m5_pitch * round($phase / $::m5_pitch)}]
+                if {abs($phase) < $::m5_width / 2 + 0.024} {
+                    set clear 0
+                }
+            }
+        }
+        if {$clear} {
+            return $place
+        }
+    }
+    error "no place near $x um keeps the SRAM's supply pins clear of the M5 straps"
+}
+
 for {set column 0} {$column < 4} {incr column} {
     set middle [expr {$x($column) + $tile_width / 2}]
     place_macro -macro_name u_sram$column/u_ram \
-        -location [list [expr {$middle + $sram_gap}] [on_grid [expr {$spine_top - 2.16 - $sram_height}] 0 0]] \
-        -orientation R0
+        -location [list [clear_of_straps [expr {$middle + $sram_gap}] 1] $sram_y] -orientation R0
     place_macro -macro_name u_sram[expr {$column + 4}]/u_ram \
-        -location [list [expr {$middle - $sram_gap - $sram_width}] [on_grid [expr {$spine_bottom + 2.16}] 0 0]] \
-        -orientation MY
+        -location [list [clear_of_straps [expr {$middle - $sram_gap - $sram_width}] -1] $sram_y] -orientation MY
 }
 
 # ROWS AND NOTCHES
@@ -97,7 +199,7 @@ foreach row [$block getRows] {
         odb::dbRow_destroy $row
     }
 }
-cut_rows -halo_width_x 2.16 -halo_width_y 1.08
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # Notch of a lane: its box, its inner corner and the way into it
 proc notch {lane} {
@@ -126,7 +228,7 @@ foreach lane {0 1 2 3 4 5 6 7} {
 
 # TAPS
 tapcell -distance $kit_tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
-    -halo_width_x 2.16 -halo_width_y 1.08
+    -halo_width_x $halo_x -halo_width_y $halo_y
 
 # BUMPS
 # The bumps sit at 50 um pitch over the die, centred on it, in columns that
@@ -160,7 +262,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
@@ -182,12 +284,16 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name tiles -macro -cells ppg_tile -grid_over_pg_pins
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-define_pdn_grid -name srams -macro -cells fakeram_256x64 -halo {2.16 1.08 2.16 1.08}
+define_pdn_grid -name srams -macro -cells fakeram_256x64 -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid srams -layers {M4 M5}
 
 # The M5 and M6 straps of the spine would run on over a tile wherever its
 # abstract leaves room, up to its wires' ends, and its drawn shapes along the
 # notch leave room. They are kept off the tiles while the grid is built.
+# An M7 strap that stops at a notch ends at its last M8 via, which can lie
+# closer to the notch's obstruction than M7 spacing allows (0.04 um at the
+# north row's notches), so on M7 each notch is held 0.5 um deeper toward the
+# spine while the grid is built.
 set tile_keepouts {}
 foreach lane {0 1 2 3 4 5 6 7} {
     set box [[$block findInst u_lane$lane] getBBox]
@@ -195,6 +301,14 @@ foreach lane {0 1 2 3 4 5 6 7} {
         lappend tile_keepouts [odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
             [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+    lassign [notch $lane] x1 y1 x2 y2 edge_x edge_y inward_x inward_y
+    if {$inward_y > 0} {
+        set y1 [expr {$y1 - 0.5}]
+    } else {
+        set y2 [expr {$y2 + 0.5}]
+    }
+    lappend tile_keepouts [odb::dbObstruction_create $block [[$block getTech] findLayer M7] \
+        [um $x1] [um $y1] [um $x2] [um $y2]]
 }
 pdngen
 foreach keepout $tile_keepouts {
@@ -309,9 +423,6 @@ puts [format "bumps %d: %d columns of %d at %.0f um pitch, from (%.2f, %.2f) um"
 # short straight wire. On the pin's layer (M4 on the notch's upright edge, M5
 # on its level edge) the notch's obstruction then starts just past the
 # landing pins; the other layers keep the whole notch.
-set landing_near 0.864
-set landing_far 0.984
-set landing_band 1.08
 foreach lane {0 1 2 3 4 5 6 7} {
     lassign [notch $lane] x1 y1 x2 y2 edge_x edge_y inward_x inward_y
     foreach obstruction [$block getObstructions] {
@@ -395,25 +506,28 @@ scan_swap scan_en
 read_mode all 0
 
 # UNITS
-# Sequencers start between their SRAM's pins and their tile's symbol pins,
-# each column's distribution in the middle of its part of the spine, and the
-# ring master, the register node and the scan ends at the west end by the
-# host and tester pins.
+# Sequencer N starts in the upper half of its column's gap, under its tile's
+# symbol pins, and sequencer N+4 in the lower half, with the column's
+# distribution between them. The ring master, the register node and the scan
+# ends start at the west end by the host and tester pins, west of column 0's
+# SRAMs.
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 set units {}
 for {set column 0} {$column < 4} {incr column} {
     set middle [expr {$x($column) + $tile_width / 2}]
-    lappend units seq$column \
-        [list [list [expr {$middle - 14}] [expr {$spine_top - 28}] [expr {$middle + $sram_gap}] $spine_top]] \
+    set gap_west [expr {$middle - $sram_gap + $halo_x}]
+    set gap_east [expr {$middle + $sram_gap - $halo_x}]
+    lappend units seq$column [list [list $gap_west $spine_middle $gap_east $spine_top]] \
         [list u_seq$column u_sram$column]
-    lappend units seq[expr {$column + 4}] \
-        [list [list [expr {$middle - $sram_gap}] $spine_bottom [expr {$middle + 14}] [expr {$spine_bottom + 28}]]] \
+    lappend units seq[expr {$column + 4}] [list [list $gap_west $spine_bottom $gap_east $spine_middle]] \
         [list u_seq[expr {$column + 4}] u_sram[expr {$column + 4}]]
     lappend units column$column \
-        [list [list [expr {$middle - 20}] [expr {$spine_bottom + 28}] [expr {$middle + 20}] [expr {$spine_top - 28}]]] \
+        [list [list $gap_west [expr {$spine_middle - 6}] $gap_east [expr {$spine_middle + 6}]]] \
         [list u_column$column]
 }
-lappend units ring [list [list $margin $spine_bottom 60 $spine_top]] {u_ring_master u_top_regs}
-seed_units $units [list [list $margin $spine_bottom 40 $spine_top]]
+set west_end [list $margin $spine_bottom [expr {$x(0) + $tile_width / 2 - $sram_gap - $sram_width - $halo_x}] $spine_top]
+lappend units ring [list $west_end] {u_ring_master u_top_regs}
+seed_units $units [list $west_end]
 
 report_design_area
 save_stage floorplan

@@ -12,8 +12,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # PLACEMENT
 # The flow's merged mode times functional and shift paths together, so the
-# scan enable and scan wires are placed and buffered as well.
-global_placement -timing_driven -skip_initial_place -density 0.65
+# scan enable and scan wires are placed and buffered as well. The SRAMs close
+# M1 to M4 over a quarter of each column of the spine, so placement also
+# judges its global routes and spreads cells where they crowd the tracks
+# past the SRAMs.
+global_placement -timing_driven -routability_driven -skip_initial_place -density 0.65
 estimate_parasitics -placement
 repair_design
 detailed_placement
