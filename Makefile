@@ -365,7 +365,7 @@ signoff-top-shift: top-final
 # bump checks, and the drop of both levels added together
 signoff-checks: top-final
 	@status=0; \
-	for target in checks check-cases check-bumps check-floorplan check-selftest; do \
+	for target in checks check-cases check-bumps check-floorplan check-top-area check-selftest; do \
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=final || status=1; \
 	done; \
 	$(PYTHON) scripts/drop_budget.py \

@@ -3,7 +3,8 @@ include tools/checks.mk
 .PHONY: checks check-scan check-scan-tile check-scan-top check-xprop check-xprop-tile check-xprop-top \
         check-cells check-cells-tile check-cells-top check-clock check-clock-tile check-clock-top \
         check-cases check-cases-scan check-cases-xprop check-cases-layout check-cases-run check-case-scan-good \
-        check-flat check-cases-flat check-dac-ports check-cases-dac-ports check-cases-drop
+        check-flat check-cases-flat check-dac-ports check-cases-dac-ports check-cases-drop \
+        check-top-area check-cases-top-area
 
 CHECKS := build/checks
 CHECK_STAGE ?= place
@@ -118,7 +119,10 @@ check-scan-top: $(CELL_MODELS) $(SCAN_TILE_NETLIST) $(CHECKS)/ppg_top/$(CHECK_ST
 	    $(call check_sim,$(CHECKS)/ppg_top/scan.f,ppg_scan_top_tb) \
 	    +chains=$(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec +unparked
 	@echo "scan: ppg_top netlist at $(CHECK_STAGE), scan_en lowered with ring_clk running"
-	@$(CHECK_RUN) --expect "failed chains: 0 1 4 5 6 7" $(CHECKS)/ppg_top/scan_$(CHECK_STAGE)_ring_running.log \
+	@# The chains that break are those with ring_clk registers: 6 and 7 in
+	@# every tile, and those that the top's stitching by location gives the
+	@# register node's and ring master's registers (4 and 5 in this layout)
+	@$(CHECK_RUN) --expect "failed chains: 4 5 6 7" $(CHECKS)/ppg_top/scan_$(CHECK_STAGE)_ring_running.log \
 	    $(CHECK_TIMEOUT) $(call check_sim,$(CHECKS)/ppg_top/scan.f,ppg_scan_top_tb) \
 	    +chains=$(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec +ring_running
 
@@ -258,7 +262,7 @@ endef
 expect_of = $(shell sed -n 's/^expect: //p' $(1))
 
 check-cases: check-cases-scan check-cases-xprop check-cases-layout check-cases-flat check-cases-dac-ports \
-             check-cases-drop check-cases-run
+             check-cases-drop check-cases-top-area check-cases-run
 
 SCAN_CASE := tests/cases/scan
 
@@ -357,6 +361,35 @@ check-cases-dac-ports: scripts/check_dac_ports.py
 	    patch -s -p1 -d $$copy < $$patch || { echo "CHECK FAIL: $$patch does not apply"; exit 1; }; \
 	    $(CHECK_RUN) --expect "$$(sed -n 's/^expect: //p' $$patch)" $$copy.log 60 \
 	        $(PYTHON) scripts/check_dac_ports.py --routed $(call DAC_CASE_FILES,$$copy) || exit 1; \
+	done
+
+# DIE AREA AND SPINE OF THE TOP
+# The top's die area from its final DEF against the floorplan's target, and
+# the share of the spine's rows that the top's own cells fill. The case is
+# the generated top of tests/cases/top_area, once as it is and once with the
+# die of the earlier floorplan.
+TOP_AREA_LIMIT := 102000
+TOP_AREA_CASE := tests/cases/top_area
+TOP_AREA_CASE_LEFS = $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) $(1)/ppg_tile.lef
+
+check-top-area: scripts/check_top_area.py
+	$(call require,build/ppg_top/final.def build/ppg_tile/ppg_tile.lef)
+	@$(CHECK_RUN) $(CHECKS)/ppg_top/top_area.log 120 $(PYTHON) scripts/check_top_area.py build/ppg_top/final.def \
+	    --lef $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) build/ppg_tile/ppg_tile.lef --max-die-area $(TOP_AREA_LIMIT)
+	@grep -hE '^(die|spine|utilization):' $(CHECKS)/ppg_top/top_area.log
+
+check-cases-top-area: scripts/check_top_area.py
+	@echo "case: top area, $(TOP_AREA_CASE) as generated"
+	@$(CHECK_RUN) $(CASES)/top_area/good.log 60 $(PYTHON) scripts/check_top_area.py $(TOP_AREA_CASE)/top.def \
+	    --lef $(call TOP_AREA_CASE_LEFS,$(TOP_AREA_CASE)) --max-die-area $(TOP_AREA_LIMIT)
+	@for patch in $(sort $(wildcard $(TOP_AREA_CASE)/*.patch)); do \
+	    copy=$(CASES)/top_area/$$(basename $$patch .patch); \
+	    echo "case: top area, $$patch"; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r $(TOP_AREA_CASE)/. $$copy/; \
+	    patch -s -p1 -d $$copy < $$patch || { echo "CHECK FAIL: $$patch does not apply"; exit 1; }; \
+	    $(CHECK_RUN) --expect "$$(sed -n 's/^expect: //p' $$patch)" $$copy.log 60 \
+	        $(PYTHON) scripts/check_top_area.py $$copy/top.def --lef $(call TOP_AREA_CASE_LEFS,$$copy) \
+	        --max-die-area $(TOP_AREA_LIMIT) || exit 1; \
 	done
 
 # DROP OF BOTH LEVELS
