@@ -32,6 +32,9 @@ ppg_tile, release 1.0       3a402dd tile  GDS, SIGNOFF PASS   +34.8    0     +11
 ppg_top, release 1.0        3a402dd top   GDS, SIGNOFF OPEN   +45.7    0     +15.1    14 edges 0     2,531
 ppg_top_release             3a402dd top   GDS, SIGNOFF FAIL   +45.7    0     +15.1    14 edges 0     2,531
 flat, release 1.0           3a402dd both  GDS, flat timing    +16.8    0     +5.7     n/a      n/a   n/a
+top spine, try 5 (flow)     4f0b3ff top   GDS                 +86.4    0     +15.2    0        0     2,544
+r11_slack, partial          4f0b3ff top   GDS, slack checks   +87.2    0     +15.1    0        n/a   2,544
+flat, top spine try 5       4f0b3ff both  GDS, flat timing    +25.7    0     +12.2    n/a      n/a   n/a
 =========================== ======= ===== =================== ======== ===== ======== ======== ===== =========
 
 The tile's power on the functional workload, with the ring clock at 10 ns,
