@@ -122,27 +122,26 @@ An equivalence run that cannot decide ends as exit 2 after its budget of
 Times on a fresh clone
 ----------------------
 
-``git clone /work/main /tmp/ci_land`` at e423d6c, then ``.ci/run`` with an
-empty ``HOME``, ``CI=true`` and only ``PATH`` from the environment. No other
-run was on the machine.
+``git clone /work/main /tmp/ci_dd6`` at dd6e6c7, then ``.ci/run`` with an
+empty ``HOME``, ``CI=true`` and only ``PATH`` from the environment. A whole
+sign-off of the top ran on the machine at the same time.
 
 ================= ======= ======
 Step              Result  Time
 ================= ======= ======
-ci-signoff        pass    1,034 s
-ci-flow           pass       28 s
+ci-signoff        pass    1,043 s
+ci-flow           pass       26 s
 ci-equiv          pass       13 s
-ci-early          pass      189 s
-ci-floorplan      pass        2 s
+ci-early          pass      138 s
+ci-floorplan      pass        1 s
 check-selftest    pass        5 s
 ================= ======= ======
 
-``6 passed, 0 failed`` in 1,271 s, against 1,604 s on the last clone before
-the tile's routing and the top's flow left CI. The aim of 20 minutes is
-missed by 71 s. The sign-off step is most of it: the mutants of both levels
-now run twelve bench runs each, with the new ``enables`` run, and the top's
-run gives SIGNOFF OPEN on its control mutants. Its two levels already run
-side by side on 7 threads each, so no further step can leave CI without
+``6 passed, 0 failed`` in 1,226 s (e423d6c: 1,271 s, with no other run on
+the machine). The aim of 20 minutes is missed by 26 s. The sign-off step is
+most of it: the mutants of both levels run twelve bench runs each, and the
+top's run gives SIGNOFF OPEN on its control mutants. Its two levels already
+run side by side on 7 threads each, so no further step can leave CI without
 dropping one that the requirements name.
 
 Not yet passing
