@@ -77,7 +77,7 @@ reason = "the core holds the status snapshot until the ring side has copied it o
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_master.host_out_data", "u_top_regs.u_port.ring_out_data"]
+from = ["u_ring_master.host_out_data", "u_ring_master.host_in_ready", "u_top_regs.u_port.ring_out_data"]
 to = ["u_lockup*.u_latch"]
 reason = "scan path only: the lockup latch passes shift data from the last ring register of the top's segment, and its output reaches only scan inputs, which scan_en holds deselected outside shift"
 
