@@ -35,6 +35,7 @@ flat, release 1.0           3a402dd both  GDS, flat timing    +16.8    0     +5.
 top spine, try 5 (flow)     4f0b3ff top   GDS                 +86.4    0     +15.2    0        0     2,544
 r11_slack, partial          4f0b3ff top   GDS, slack checks   +87.2    0     +15.1    0        n/a   2,544
 flat, top spine try 5       4f0b3ff both  GDS, flat timing    +25.7    0     +12.2    n/a      n/a   n/a
+ppg_top, whole, top spine   480b77a top   GDS, SIGNOFF FAIL   +87.2    0     +15.1    0        0     2,544
 =========================== ======= ===== =================== ======== ===== ======== ======== ===== =========
 
 The tile's power on the functional workload, with the ring clock at 10 ns,

@@ -69,6 +69,8 @@ Die                            555.36 x 208.68 um,        555.36 x 182.76 um,   
                                115,892.5 um2              101,497.6 um2
 Spine                          74.52 um, 32,473 um2 of    48.89 um, 18,211 um2 of    ``make check-top-area``
                                rows, 7.8% filled          rows, 14.0% filled
+Core area (sign-off's)         41,223 um2                 26,884 um2                 ppg_top (whole run)
+Routed wire length             199,969 um                 196,143 um                 ppg_top (whole run)
 Overflow at global route       14 edges                   none                       top flow
 Top's placed cells             18,442                     18,853                     top flow
 Top setup, hold (SS, FF)       +45.7 ps, +15.1 ps         +87.2 ps, +15.1 ps         r11_slack
@@ -97,6 +99,29 @@ the tiles' 6 and 7 and those to which the stitching by location gives the
 register node's and ring master's registers, 12 each in chains 4 and 5 of
 the new placement. The expectation follows the traced chains.
 
-Not run on the new top yet: the whole sign-off (drc, lvs, gatesim,
-mutants, equiv, rtl and the rest), the hand-off views and their read-back,
-and the release runs. The locked die-area goal (115,900 um2) is unchanged.
+``make handoff check-views check-cases-views`` on commit 480b77a's build
+(7 min 17 s) wrote the 38 views of the new top and read them back: the
+abstract matches the layout (555.36 x 182.76 um, 575 signal pins, 72
+blockages kept free), and the top's 2284 port arcs a corner lie within
++0.03 ps (optimistic) and 1.22 ps (pessimistic) of flat timing at SS, TT
+and FF, ``scan_en`` within 45.03 ps. The five bad views fail.
+
+A whole sign-off of the new top (run ``ppg_top`` on the build of commit
+480b77a, 66 min on 6 threads) passed 27 checks, drc, lvs, routing,
+parasitics, electrical, slack, gatesim, power and ir among them, with the
+control mutants open as in release 1.0. It failed two more:
+
+- crossings: the stitching by location now ends chain 4's top segment on
+  ``u_ring_master.host_in_ready``, a ``ring_clk`` register, so the lockup
+  latch of that chain takes it in func and capture, and the crossing entry
+  for the lockup latches named only the registers that ended the segments
+  before. The entry now names it too, with the same reason (scan path only),
+  and crossings passes (run r11_record).
+- record: its die, core, cell area, setup and hold figures were release
+  1.0's. Run r11_record (crossings, placement, slack, exceptions and
+  constrained, with ``--record``) renewed them in ``runs/signoff.csv``; the
+  other figures agreed within 2% in the whole run.
+
+Not run on the new top yet: a whole sign-off after these two changes, make
+signoff and make handoff from a clean checkout, and the release runs. The locked die-area goal (115,900 um2) is
+unchanged.
