@@ -89,4 +89,9 @@ R14 The top's timing model, written with the     high     Both levels' models ar
     as they are: 29 to 33 ps optimistic at SS             block's OCV; the clock-to-output arcs stay   the nominal model of the top fails it    45 ps (release 1.0,
     under the chip's OCV                                  nominal and take the instance's 5% cell      as a bad input                           commit 3a402dd)
                                                           derate, which scales them exactly
+R15 The top's spine is sized by staggered SRAM   medium   Each column's SRAMs stand level in one row,  ``make check-top-area`` on the final     closed: die 101,497.6
+    pairs, one at each of its edges: 276 rows,            and the spine is that row with its halos     layout (die at most 102,000 um2, spine   um2, spine 14.0%
+    7.8% filled by the top's cells, a die of              (164 rows) and a band of 8 rows along each   filled), which fails on its bad input;   filled, no overflow
+    115,892.5 um2                                         tile row: 180 rows                           global route with no overflow; the       (release 1.1, commit
+                                                                                                       release runs                             f085bc4)
 === ============================================ ======== ============================================ ======================================== ======================

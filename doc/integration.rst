@@ -1,7 +1,7 @@
 Hornell-PPG integration notes
 =============================
 
-Hornell-PPG is delivered as one hard block, ``ppg_top``, of 555.36 by 208.68
+Hornell-PPG is delivered as one hard block, ``ppg_top``, of 555.36 by 182.76
 um. Its eight lane tiles (``ppg_tile``) sit in two rows of four about a
 horizontal spine that holds the eight pattern SRAMs and sequencers. Each tile
 leaves a notch, a quarter of its box, for the lane's DAC serializer, and the
@@ -30,14 +30,14 @@ cleanly only while both of their inputs are low, which sets the scan protocol
 below.
 
 The flat timing of both levels together (``make check-flat`` on the final
-layouts of release 1.0, commit 3a402dd) measured these insertion
+layouts of release 1.1, commit f085bc4) measured these insertion
 delays from the top's clock ports to the registers of both levels:
 
 ============ ================================ ================================
 Clock        SS insertion, skew               FF insertion, skew
 ============ ================================ ================================
-``clk``      346.3 to 539.9 ps, 141.9 ps      215.5 to 331.8 ps, 104.3 ps
-``ring_clk`` 384.1 to 450.9 ps, 74.6 ps       241.1 to 282.6 ps, 55.3 ps
+``clk``      352.5 to 496.1 ps, 141.9 ps      214.4 to 304.7 ps, 100.6 ps
+``ring_clk`` 352.2 to 413.7 ps, 72.6 ps       218.3 to 257.8 ps, 56.4 ps
 ============ ================================ ================================
 
 The DAC pins are timed against the mean arrival of ``clk`` at the tile's
@@ -135,7 +135,7 @@ VDD   27.68, 127.68, 227.68, 327.68, 427.68,   24
 VSS   77.68, 177.68, 277.68, 377.68, 477.68    20
 ===== ======================================== =====
 
-The rows lie at y = 29.34, 79.34, 129.34 and 179.34 um. The block's supply
+The rows lie at y = 16.38, 66.38, 116.38 and 166.38 um. The block's supply
 pins are the M9 straps under the bump columns, two of each column's net,
 5 um apart. M8 and M9 carry power only, and signals stay on M1 to M7. The
 grid of each level and the drop on both workloads are in Hornell-PPG power
@@ -221,18 +221,18 @@ error of its tables, and pessimistic by no more than 2 ps. ``scan_en`` may
 read up to 50 ps pessimistic, because the model keeps the clock muxes'
 gating checks on it, which the constraints make false.
 
-Release 1.0's check-views run, on a clean checkout of commit 3a402dd
+Release 1.1's check-views run, on a clean checkout of commit f085bc4
 (``make handoff check-views``), gave:
 
 ============ ====== ===== =============== ================ ===========
 Level        Corner Arcs  Most optimistic Most pessimistic ``scan_en``
 ============ ====== ===== =============== ================ ===========
-``ppg_tile`` SS     472   +0.01 ps        0.31 ps          45.0 ps
+``ppg_tile`` SS     472   +0.01 ps        0.31 ps          44.96 ps
 ``ppg_tile`` TT     472   +0.01 ps        0.20 ps
 ``ppg_tile`` FF     472   +0.00 ps        0.15 ps
-``ppg_top``  SS     2284  +0.03 ps        1.33 ps          45.0 ps
-``ppg_top``  TT     2284  +0.02 ps        0.95 ps
-``ppg_top``  FF     2284  +0.01 ps        0.67 ps
+``ppg_top``  SS     2284  +0.03 ps        1.22 ps          45.03 ps
+``ppg_top``  TT     2284  +0.02 ps        0.84 ps
+``ppg_top``  FF     2284  +0.01 ps        0.65 ps
 ============ ====== ===== =============== ================ ===========
 
 The ``scan_en`` column is its worst pessimism over the three corners, which
@@ -259,7 +259,8 @@ typical-only timing view. Everything that rests on it is an estimate:
 Sign-off status
 ---------------
 
-Release 1.0 (commit 3a402dd) signs off the tile and not the top.
+Release 1.1 (commit f085bc4) signs off the tile and not the top, as release
+1.0 (commit 3a402dd) did.
 
 =============== ============= ============================ ====================================
 Run             Level         Verdict                      Open or failed
@@ -284,5 +285,5 @@ What the runs leave out:
 - The kit has no LVS deck. Sign-off traces the metal to the cells' pins and
   extracts no device, and it checks the tiles only at their pins, leaving
   their inside to the tile's own sign-off.
-- The DRC deck of run ``ppg_top`` ran on 236 of the die's 1,176 windows.
+- The DRC deck of run ``ppg_top`` ran on 213 of the die's 1,064 windows.
 - Only static drop is analysed.

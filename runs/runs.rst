@@ -36,6 +36,10 @@ top spine, try 5 (flow)     4f0b3ff top   GDS                 +86.4    0     +15
 r11_slack, partial          4f0b3ff top   GDS, slack checks   +87.2    0     +15.1    0        n/a   2,544
 flat, top spine try 5       4f0b3ff both  GDS, flat timing    +25.7    0     +12.2    n/a      n/a   n/a
 ppg_top, whole, top spine   480b77a top   GDS, SIGNOFF FAIL   +87.2    0     +15.1    0        0     2,544
+ppg_tile, release 1.1       f085bc4 tile  GDS, SIGNOFF PASS   +34.8    0     +11.8    0        0     3,569
+ppg_top, release 1.1        f085bc4 top   GDS, SIGNOFF OPEN   +87.2    0     +15.1    0        0     2,544
+ppg_top_release, 1.1        f085bc4 top   GDS, SIGNOFF FAIL   +87.2    0     +15.1    0        0     2,544
+flat, release 1.1           f085bc4 both  GDS, flat timing    +25.7    0     +12.2    n/a      n/a   n/a
 =========================== ======= ===== =================== ======== ===== ======== ======== ===== =========
 
 The tile's power on the functional workload, with the ring clock at 10 ns,
@@ -111,3 +115,16 @@ mutants alone, with its figures equal to the ordinary run's. Flat hold in
 shift at FF fell from +10.2 to +5.7 ps, on ``scan_in[2]`` into sequencer 1,
 whose input delay counts from the mean arrival of ``scan_clk1`` at the
 tiles' registers.
+
+Release 1.1 is ``make signoff RELEASE=1`` on a clean checkout of commit
+f085bc4 (196 min 16 s), with the top on the spine of 180 rows (record "Top
+spine sized by its SRAMs"). The tile was rebuilt with the same DEF, Liberty
+and SPEF as release 1.0, and its release run gave SIGNOFF PASS with the
+same figures. The top's ordinary run gave SIGNOFF OPEN with 28 checks
+passed, crossings among them after its lockup entry named the new chain
+end, and its release run SIGNOFF FAIL with 29 passed, both on the control
+mutants alone. The top's figures equal those of the whole run on 480b77a's
+build. Its ``--record`` renewed the two rows of ``runs/signoff.csv`` that
+run r11_record had left at release 1.0's values: 161.17 mW and 196,143 um
+of wire. ``make handoff check-views check-cases-views`` took
+2 min 58 s.

@@ -34,8 +34,8 @@ ppg_top,exceptions,15
 ppg_top,hold_slack_ns,0.015059
 ppg_top,max_delays_ns,1
 ppg_top,period_ns,1
-ppg_top,power_mw,161.155
+ppg_top,power_mw,161.171
 ppg_top,setup_slack_ns,0.087207
 ppg_top,synth_cells,11959
 ppg_top,timed_endpoints,22403
-ppg_top,wire_length_um,199969
+ppg_top,wire_length_um,196143

@@ -1,10 +1,11 @@
 Sign-off report excerpts
 ========================
 
-The check lines and verdicts of the sign-off runs of release 1.0, made by
-``make signoff RELEASE=1`` on a clean checkout of commit 3a402dd, as the
+The check lines and verdicts of the sign-off runs of release 1.1, made by
+``make signoff RELEASE=1`` on a clean checkout of commit f085bc4, as the
 sign-off command printed them, with its notes left out and long lines cut at
-160 characters. Earlier runs are in the run table.
+160 characters. Release 1.0's (commit 3a402dd) are in this record as commit
+4096366 left it, and earlier runs are in the run table.
 
 Tile, release run ``ppg_tile`` (SIGNOFF PASS)
 ---------------------------------------------
@@ -15,33 +16,33 @@ Tile, release run ``ppg_tile`` (SIGNOFF PASS)
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         3 of 3 items passed, 0 s
-    N/A   antenna      the kit has no antenna rules
     N/A   macros       the layout holds no macro
-    PASS  placement    4 of 4 items passed, 21 s
-    PASS  size         2 of 2 items passed, 48 s
-    PASS  structure    7 of 7 items passed, 51 s
-    PASS  design       14 of 14 items passed, 81 s
-    PASS  lvs          7 of 7 items passed, 170 s
-    PASS  grid         7 of 7 items passed, 416 s
-    PASS  equiv        5 of 5 items passed, 417 s
-    PASS  parasitics   3 of 3 items passed, 516 s
-    PASS  electrical   19 of 19 items passed, 517 s
-    PASS  slack        45 of 45 items passed, 518 s
-    PASS  corners      14 of 14 items passed, 518 s
-    PASS  crossings    7 of 7 items passed, 824 s
-    PASS  routing      6 of 6 items passed, 958 s
-    PASS  rtl          6 of 6 items passed, 1244 s
-    PASS  coverage     3 of 3 items passed, 1322 s
-    PASS  constrained  26 of 26 items passed, 1374 s
-    PASS  clocks       30 of 30 items passed, 1374 s
-    PASS  exceptions   3 of 3 items passed, 1374 s
-    PASS  sdc          34 of 34 items passed, 1374 s
-    PASS  bench        20 of 20 items passed, 1466 s
-    PASS  power        4 of 4 items passed, 1753 s
-    PASS  drc          3 of 3 items passed, 1789 s
-    PASS  ir           2 of 2 items passed, 1812 s
-    PASS  mutants      2 of 2 items passed, 2116 s
-    PASS  gatesim      24 of 24 items passed, 2125 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 30 s
+    PASS  size         2 of 2 items passed, 62 s
+    PASS  structure    7 of 7 items passed, 66 s
+    PASS  design       14 of 14 items passed, 68 s
+    PASS  grid         7 of 7 items passed, 141 s
+    PASS  lvs          7 of 7 items passed, 204 s
+    PASS  equiv        5 of 5 items passed, 214 s
+    PASS  crossings    7 of 7 items passed, 250 s
+    PASS  routing      6 of 6 items passed, 314 s
+    PASS  electrical   19 of 19 items passed, 719 s
+    PASS  parasitics   3 of 3 items passed, 719 s
+    PASS  corners      14 of 14 items passed, 721 s
+    PASS  slack        45 of 45 items passed, 722 s
+    PASS  rtl          6 of 6 items passed, 1573 s
+    PASS  coverage     3 of 3 items passed, 1845 s
+    PASS  power        4 of 4 items passed, 1933 s
+    PASS  bench        20 of 20 items passed, 2014 s
+    PASS  ir           2 of 2 items passed, 2059 s
+    PASS  exceptions   3 of 3 items passed, 2071 s
+    PASS  constrained  26 of 26 items passed, 2072 s
+    PASS  clocks       30 of 30 items passed, 2072 s
+    PASS  sdc          34 of 34 items passed, 2072 s
+    PASS  drc          3 of 3 items passed, 2123 s
+    PASS  gatesim      24 of 24 items passed, 2179 s
+    PASS  mutants      2 of 2 items passed, 2292 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -54,37 +55,37 @@ Top, run ``ppg_top`` (SIGNOFF OPEN)
 ::
 
     signoff 1.6d: ppg_top (block, asap7); logs in build/signoff/ppg_top
-    N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         3 of 3 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
     N/A   antenna      the kit has no antenna rules
-    PASS  size         2 of 2 items passed, 46 s
-    PASS  structure    7 of 7 items passed, 50 s
-    PASS  design       14 of 14 items passed, 71 s
-    PASS  parasitics   3 of 3 items passed, 240 s
-    PASS  electrical   19 of 19 items passed, 252 s
-    PASS  slack        54 of 54 items passed, 254 s
-    PASS  placement    4 of 4 items passed, 255 s
-    PASS  corners      14 of 14 items passed, 255 s
-    PASS  equiv        6 of 6 items passed, 259 s
-    PASS  crossings    9 of 9 items passed, 263 s
-    PASS  grid         7 of 7 items passed, 287 s
-    PASS  rtl          6 of 6 items passed, 358 s
-    PASS  lvs          7 of 7 items passed, 483 s
-    PASS  clocks       30 of 30 items passed, 702 s
-    PASS  exceptions   3 of 3 items passed, 702 s
-    PASS  constrained  26 of 26 items passed, 702 s
-    PASS  sdc          34 of 34 items passed, 703 s
-    PASS  macros       11 of 11 items passed, 1295 s
-    PASS  routing      6 of 6 items passed, 1334 s
-    PASS  power        4 of 4 items passed, 1392 s
-    PASS  bench        20 of 20 items passed, 1409 s
-    PASS  ir           2 of 2 items passed, 1623 s
-    PASS  coverage     3 of 3 items passed, 1720 s
-    PASS  gatesim      24 of 24 items passed, 2010 s
-    OPEN  mutants      1 of 2 items passed, 3192 s
+    PASS  placement    4 of 4 items passed, 41 s
+    PASS  size         2 of 2 items passed, 60 s
+    PASS  structure    7 of 7 items passed, 66 s
+    PASS  design       14 of 14 items passed, 73 s
+    PASS  equiv        6 of 6 items passed, 126 s
+    PASS  crossings    9 of 9 items passed, 146 s
+    PASS  grid         7 of 7 items passed, 163 s
+    PASS  lvs          7 of 7 items passed, 484 s
+    PASS  parasitics   3 of 3 items passed, 616 s
+    PASS  electrical   19 of 19 items passed, 616 s
+    PASS  corners      14 of 14 items passed, 617 s
+    PASS  slack        54 of 54 items passed, 618 s
+    PASS  bench        20 of 20 items passed, 1285 s
+    PASS  rtl          6 of 6 items passed, 1353 s
+    PASS  clocks       30 of 30 items passed, 1401 s
+    PASS  constrained  26 of 26 items passed, 1402 s
+    PASS  exceptions   3 of 3 items passed, 1402 s
+    PASS  sdc          34 of 34 items passed, 1402 s
+    PASS  power        4 of 4 items passed, 1491 s
+    PASS  routing      6 of 6 items passed, 1726 s
+    PASS  coverage     3 of 3 items passed, 1732 s
+    PASS  ir           2 of 2 items passed, 1787 s
+    PASS  macros       11 of 11 items passed, 1826 s
+    PASS  gatesim      24 of 24 items passed, 2086 s
+    OPEN  mutants      1 of 2 items passed, 3397 s
             fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent); see build/signoff/ppg_top/mutants/mutants.csv [open: 13 of 20 caught (65
-    PASS  drc          3 of 3 items passed, 3564 s
+    PASS  drc          3 of 3 items passed, 3576 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        4 of 4 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -101,33 +102,33 @@ Top, release run ``ppg_top_release`` (SIGNOFF FAIL)
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         3 of 3 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  size         2 of 2 items passed, 53 s
-    PASS  structure    7 of 7 items passed, 59 s
-    PASS  design       14 of 14 items passed, 70 s
-    PASS  equiv        6 of 6 items passed, 112 s
-    PASS  grid         7 of 7 items passed, 182 s
-    PASS  parasitics   3 of 3 items passed, 340 s
-    PASS  electrical   19 of 19 items passed, 342 s
-    PASS  slack        54 of 54 items passed, 344 s
-    PASS  corners      14 of 14 items passed, 348 s
-    PASS  lvs          7 of 7 items passed, 501 s
-    PASS  placement    4 of 4 items passed, 838 s
-    PASS  crossings    9 of 9 items passed, 875 s
-    PASS  macros       11 of 11 items passed, 925 s
-    PASS  rtl          6 of 6 items passed, 1018 s
-    PASS  bench        20 of 20 items passed, 1030 s
-    PASS  coverage     3 of 3 items passed, 1465 s
-    PASS  clocks       30 of 30 items passed, 1620 s
-    PASS  constrained  26 of 26 items passed, 1620 s
-    PASS  exceptions   3 of 3 items passed, 1621 s
-    PASS  sdc          34 of 34 items passed, 1621 s
-    PASS  routing      6 of 6 items passed, 1851 s
-    PASS  power        4 of 4 items passed, 1856 s
-    PASS  gatesim      24 of 24 items passed, 1913 s
-    PASS  ir           2 of 2 items passed, 2096 s
-    FAIL  mutants      1 of 2 items passed, 3185 s
+    PASS  size         2 of 2 items passed, 50 s
+    PASS  structure    7 of 7 items passed, 54 s
+    PASS  design       14 of 14 items passed, 80 s
+    PASS  equiv        6 of 6 items passed, 122 s
+    PASS  grid         7 of 7 items passed, 159 s
+    PASS  lvs          7 of 7 items passed, 488 s
+    PASS  placement    4 of 4 items passed, 541 s
+    PASS  crossings    9 of 9 items passed, 573 s
+    PASS  rtl          6 of 6 items passed, 1030 s
+    PASS  macros       11 of 11 items passed, 1114 s
+    PASS  parasitics   3 of 3 items passed, 1182 s
+    PASS  electrical   19 of 19 items passed, 1183 s
+    PASS  slack        54 of 54 items passed, 1184 s
+    PASS  bench        20 of 20 items passed, 1184 s
+    PASS  power        4 of 4 items passed, 1184 s
+    PASS  corners      14 of 14 items passed, 1184 s
+    PASS  exceptions   3 of 3 items passed, 1604 s
+    PASS  clocks       30 of 30 items passed, 1605 s
+    PASS  constrained  26 of 26 items passed, 1605 s
+    PASS  sdc          34 of 34 items passed, 1606 s
+    PASS  ir           2 of 2 items passed, 1935 s
+    PASS  routing      6 of 6 items passed, 1995 s
+    PASS  coverage     3 of 3 items passed, 2010 s
+    PASS  gatesim      24 of 24 items passed, 2033 s
+    PASS  drc          3 of 3 items passed, 3263 s
+    FAIL  mutants      1 of 2 items passed, 3299 s
             fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent); see build/signoff/ppg_top_release/mutants/mutants.csv [open: 13 of 20 ca
-    PASS  drc          3 of 3 items passed, 3585 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        4 of 4 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -140,8 +141,8 @@ Tile, shift workload, run ``ppg_tile_shift``
 ::
 
     signoff 1.6d: ppg_tile_shift (block, asap7); logs in build/signoff/ppg_tile_shift
-    PASS  power        8 of 8 items passed, 920 s
-    PASS  ir           2 of 2 items passed, 987 s
+    PASS  power        8 of 8 items passed, 1036 s
+    PASS  ir           2 of 2 items passed, 1088 s
     SIGNOFF PARTIAL ppg_tile_shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, fro
 
 Top, shift workload, run ``ppg_top_shift``
@@ -150,8 +151,8 @@ Top, shift workload, run ``ppg_top_shift``
 ::
 
     signoff 1.6d: ppg_top_shift (block, asap7); logs in build/signoff/ppg_top_shift
-    PASS  power        8 of 8 items passed, 436 s
-    PASS  ir           2 of 2 items passed, 777 s
+    PASS  power        8 of 8 items passed, 496 s
+    PASS  ir           2 of 2 items passed, 695 s
     SIGNOFF PARTIAL ppg_top_shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, froz
 
 Summary of make signoff RELEASE=1
@@ -159,14 +160,14 @@ Summary of make signoff RELEASE=1
 
 ::
 
-    signoff-tile       pass   2281 s
-    signoff-tile-shift pass    993 s
-    signoff-top        FAIL   3830 s
-    signoff-top-shift  pass    784 s
-    signoff-checks     pass    221 s
-    signoff-top-release FAIL   3595 s
+    signoff-tile       pass   2475 s
+    signoff-tile-shift pass   1093 s
+    signoff-top        FAIL   3923 s
+    signoff-top-shift  pass    703 s
+    signoff-checks     pass    273 s
+    signoff-top-release FAIL   3309 s
     4 passed, 2 failed
 
-The run took 11,705 s (195 min 5 s). The top's two steps fail because its
+The run took 11,776 s (196 min 16 s). The top's two steps fail because its
 verdicts are OPEN and, at the release run, FAIL, both on the control-logic
 mutants alone, which the pending list carries.

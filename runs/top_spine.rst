@@ -122,6 +122,9 @@ control mutants open as in release 1.0. It failed two more:
   constrained, with ``--record``) renewed them in ``runs/signoff.csv``; the
   other figures agreed within 2% in the whole run.
 
-Not run on the new top yet: a whole sign-off after these two changes, make
-signoff and make handoff from a clean checkout, and the release runs. The locked die-area goal (115,900 um2) is
-unchanged.
+Release 1.1 (commit f085bc4) then ran ``make signoff RELEASE=1`` and ``make
+handoff check-views check-cases-views`` on a clean checkout: the top gave
+SIGNOFF OPEN at its ordinary run, with crossings passing, and SIGNOFF FAIL
+at its release run, on the control mutants alone, with the figures of the
+table above (README, section "Release 1.0 against release 1.1"). The
+locked die-area goal (115,900 um2) is unchanged.
