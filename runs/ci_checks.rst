@@ -122,27 +122,31 @@ An equivalence run that cannot decide ends as exit 2 after its budget of
 Times on a fresh clone
 ----------------------
 
-``git clone /work/main /tmp/ci_dd6`` at dd6e6c7, then ``.ci/run`` with an
-empty ``HOME``, ``CI=true`` and only ``PATH`` from the environment. A whole
-sign-off of the top ran on the machine at the same time.
+``git clone /work/main /tmp/ci_200`` at 200c6be (release 1.1's records),
+then ``.ci/run`` with an empty ``HOME``, ``CI=true`` and only ``PATH`` from
+the environment, with no other run on the machine.
 
 ================= ======= ======
 Step              Result  Time
 ================= ======= ======
-ci-signoff        pass    1,043 s
-ci-flow           pass       26 s
-ci-equiv          pass       13 s
-ci-early          pass      138 s
-ci-floorplan      pass        1 s
-check-selftest    pass        5 s
+ci-signoff        pass    1,031 s
+ci-flow           pass       33 s
+ci-equiv          pass       17 s
+ci-early          pass      232 s
+ci-floorplan      pass        3 s
+check-selftest    pass        6 s
 ================= ======= ======
 
-``6 passed, 0 failed`` in 1,226 s (e423d6c: 1,271 s, with no other run on
-the machine). The aim of 20 minutes is missed by 26 s. The sign-off step is
-most of it: the mutants of both levels run twelve bench runs each, and the
-top's run gives SIGNOFF OPEN on its control mutants. Its two levels already
-run side by side on 7 threads each, so no further step can leave CI without
-dropping one that the requirements name.
+``6 passed, 0 failed`` in 1,322 s (dd6e6c7: 1,226 s beside a whole
+sign-off; e423d6c: 1,271 s alone). The aim of 20 minutes is missed by
+122 s. The sign-off step is most of it: in it the tile's run ended at
+724 s and the top's at 1,028 s, on its mutants, which give SIGNOFF OPEN on
+the control draw. ci-early took 232 s here against 138 s at dd6e6c7, the
+tile's early run 230 s of it; the cause was not looked into. The two levels
+already run side by side on 7 threads each, and the steps run in order, so
+that the first failure stops CI. Running the later steps beside the top's
+sign-off step would fit the aim by this run's times, but that order has not
+been built or run.
 
 Not yet passing
 ---------------
