@@ -10,6 +10,7 @@ SLVT_LIMIT = 35.0            # percent of cells, at most
 HOLD_LIMIT = 8.0             # percent of standard-cell area, under
 UTILIZATION_TARGET = 58.0    # percent of the L in the routed tile
 UTILIZATION_TOLERANCE = 1.0  # points
+BUFFER_MASTER = re.compile(r"(BUF|HB)")  # the kit's buffers and its hold buffers
 
 
 class CannotRun(Exception):
@@ -75,8 +76,11 @@ def read_def(path):
     sections = def_sections(path)
     dbu = None
     die = None
+    divider = "/"
     for words in sections["header"]:
-        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+        if words[0] == "DIVIDERCHAR" and len(words) >= 2:
+            divider = words[1].strip('"')
+        elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
             dbu = int(words[3])
         elif words[0] == "DIEAREA":
             points = [int(value) for value in words if re.fullmatch(r"-?\d+", value)]
@@ -102,7 +106,16 @@ def read_def(path):
                 placement_blockages.append(tuple(points[index:index + 4]))
 
     routed = any("ROUTED" in words or "NEW" in words for words in sections["NETS"])
-    return dbu, die, components, placement_blockages, routed
+    return dbu, die, divider, components, placement_blockages, routed
+
+
+def hold_buffer_parent(name, master, prefix, divider):
+    """The hierarchy above a hold buffer ("" at the top level), or None for
+    any other cell."""
+    parent, _, leaf = name.rpartition(divider)
+    if not re.fullmatch(re.escape(prefix) + r"\d+", leaf) or not BUFFER_MASTER.match(master):
+        return None
+    return parent.rstrip("\\")
 
 
 def logical_lines(path):
@@ -204,7 +217,7 @@ def main():
     macros = {}
     for path in options.lef:
         read_lef(path, macros)
-    dbu, die, components, blockages, routed = read_def(options.def_file)
+    dbu, die, divider, components, blockages, routed = read_def(options.def_file)
     chain = stage_chain(options.flow_dir, options.stage)
     print(f"cells: {options.def_file}, stage {options.stage}{', routed' if routed else ''}")
 
@@ -242,7 +255,16 @@ def main():
     # HOLD BUFFERS
     repairs = hold_repairs(chain)
     logic_area = sum(area for _, _, area in logic)
-    hold = [(name, area) for name, _, area in logic if name.startswith(options.hold_prefix)]
+    # Repair inside a module names its buffers below that module's path
+    # (u_sram5/hold12, or u_sram5\/hold12 once flattened). A register of the
+    # ring's hold unit (u_ring_node/u_hold/...) is no hold buffer.
+    hold = []
+    parents = {}
+    for name, master, area in logic:
+        parent = hold_buffer_parent(name, master, options.hold_prefix, divider)
+        if parent is not None:
+            hold.append((name, area))
+            parents[parent] = parents.get(parent, 0) + 1
     hold_area = sum(area for _, area in hold)
     share = 100.0 * hold_area / logic_area
     verdict = share < HOLD_LIMIT
@@ -254,6 +276,11 @@ def main():
             note += f", yet {len(hold)} cells are named {options.hold_prefix}*"
     print(f"hold buffers: {len(hold)} cells, {hold_area:.1f} of {logic_area:.1f} um2, {share:.2f}% "
           f"(under {HOLD_LIMIT:g}%, macros excluded): {'PASS' if verdict else 'FAIL'}; note: {note}")
+    if hold:
+        places = sorted(parents.items(), key=lambda item: (item[0] != "", -item[1], item[0]))
+        print("hold buffers by hierarchy: " + ", ".join(
+            f"{count} {'in ' + parent if parent else 'at the top level'}"
+            for parent, count in places))
     passed += verdict
     failed += not verdict
 
