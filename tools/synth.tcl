@@ -44,10 +44,12 @@ if {$top eq "ppg_top"} {
 }
 
 # CONSTRAINTS
-# Functional mode sets the clocks that synthesis builds for.
+# Functional mode sets the clocks that synthesis builds for. The constraints
+# read the period from the speed grade's design file, and read_sdc reads only
+# in the folders it is given.
 set SIGNOFF_MODE func
 set chains_stitched 0
-read_sdc -read_dir /opt/signoff constraints/$top.sdc
+read_sdc -read_dir /opt/signoff -read_dir designs constraints/$top.sdc
 
 # The inner stages guide the equivalence check and leave the netlist as it is.
 synthesize -stages $out_dir/stages
