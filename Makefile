@@ -19,6 +19,12 @@
 #   make check-selftest  the floorplan check on its own test inputs, each planted fault failing
 #   make clean           removes build/ppg_tile and build/ppg_top
 #
+# GRADE=1100 gives each of these for the 1.1 GHz speed grade instead, in
+# build/ppg_tile_1100, build/ppg_top_1100 and the like, beside the 1.0 GHz
+# grade's folders. A grade's clock period is written only in its design file
+# (designs/ppg_tile_1100.json and designs/ppg_top_1100.json), which the
+# constraints read.
+#
 # A stage reruns when the content of one of its inputs or its command changes,
 # not when a date does: each stage has a sum file of its inputs, which is
 # rewritten only when the sum changes.
@@ -32,8 +38,19 @@ SHELL := /bin/bash
 .PHONY: all FORCE clean ci-flow tile-power tile-synth tile-orders tile-floorplan tile-stitch tile-place \
         tile-abstract top-synth top-floorplan top-stitch top-place
 
-TILE := build/ppg_tile
-TOP := build/ppg_top
+# SPEED GRADE
+GRADE ?=
+export GRADE
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+TILE_NAME := ppg_tile$(GRADE_SUFFIX)
+TOP_NAME := ppg_top$(GRADE_SUFFIX)
+TILE := build/$(TILE_NAME)
+TOP := build/$(TOP_NAME)
+TILE_DESIGN := designs/$(TILE_NAME).json
+TOP_DESIGN := designs/$(TOP_NAME).json
+
+# The top's flow reads the tile's views of the same grade
+export TILE_DIR := $(TILE)
 MODES := func capture shift
 ORDERS := 2 3 4 5
 
@@ -66,7 +83,7 @@ tile-stitch: $(TILE)/stitch.odb
 tile-place: $(TILE)/place.odb $(foreach mode,$(MODES),$(TILE)/place_$(mode).summary.txt) $(TILE)/place.png
 tile-abstract: tile-views
 
-$(TILE)/synth.sum: $(RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
+$(TILE)/synth.sum: $(RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON) constraints/ppg_tile.sdc $(TILE_DESIGN) FORCE
 	$(call stamp,$(SYNTH_RUN) ppg_tile $(THREADS))
 
 $(TILE)/synth.v: $(TILE)/synth.sum
@@ -76,7 +93,7 @@ $(TILE)/synth.v: $(TILE)/synth.sum
 
 tile-orders: $(TILE)/orders.txt
 
-$(TILE)/order%/synth.sum: $(RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
+$(TILE)/order%/synth.sum: $(RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON) constraints/ppg_tile.sdc $(TILE_DESIGN) FORCE
 	$(call stamp,$(SYNTH_RUN) ppg_tile $(THREADS) $*)
 
 $(TILE)/order%/synth.v: $(TILE)/order%/synth.sum
@@ -92,19 +109,19 @@ $(TILE)/orders.txt: $(foreach order,$(ORDERS),$(TILE)/order$(order)/synth.v)
 	        $(TILE)/order$$order/synth_cells.txt; \
 	done | tee $@
 
-$(TILE)/floorplan.sum: $(TILE)/synth.v flow/tile/floorplan.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
+$(TILE)/floorplan.sum: $(TILE)/synth.v flow/tile/floorplan.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_tile.sdc $(TILE_DESIGN) FORCE
 	$(call stamp,$(PNR_RUN) flow/tile/floorplan.tcl)
 
 $(TILE)/floorplan.odb: $(TILE)/floorplan.sum
 	$(call layout,$(TILE),ppg_tile,flow/tile/floorplan.tcl,$(TILE)/floorplan.log)
 
-$(TILE)/stitch.sum: $(TILE)/floorplan.odb flow/tile/stitch.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
+$(TILE)/stitch.sum: $(TILE)/floorplan.odb flow/tile/stitch.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_tile.sdc $(TILE_DESIGN) FORCE
 	$(call stamp,$(PNR_RUN) flow/tile/stitch.tcl)
 
 $(TILE)/stitch.odb: $(TILE)/stitch.sum
 	$(call layout,$(TILE),ppg_tile,flow/tile/stitch.tcl,$(TILE)/stitch.log)
 
-$(TILE)/place.sum: $(TILE)/stitch.odb flow/tile/place.tcl $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
+$(TILE)/place.sum: $(TILE)/stitch.odb flow/tile/place.tcl $(FLOW_COMMON) constraints/ppg_tile.sdc $(TILE_DESIGN) FORCE
 	$(call stamp,$(PNR_RUN) flow/tile/place.tcl)
 
 $(TILE)/place.odb: $(TILE)/place.sum
@@ -125,7 +142,7 @@ $(TILE)/equiv/verdict.txt: $(TILE)/equiv.sum
 
 tile-power: $(TILE)/synth_power_ss.txt $(TILE)/synth_power_tt.txt
 
-$(TILE)/power.sum: $(TILE)/synth.v flow/power.tcl $(FLOW_COMMON) constraints/ppg_tile.sdc FORCE
+$(TILE)/power.sum: $(TILE)/synth.v flow/power.tcl $(FLOW_COMMON) constraints/ppg_tile.sdc $(TILE_DESIGN) FORCE
 	$(call stamp,$(PNR_RUN) flow/power.tcl SS TT)
 
 $(TILE)/synth_power_ss.txt $(TILE)/synth_power_tt.txt &: $(TILE)/power.sum
@@ -142,7 +159,7 @@ top-floorplan: $(TOP)/floorplan.odb
 top-stitch: $(TOP)/stitch.odb
 top-place: $(TOP)/place.odb $(foreach mode,$(MODES),$(TOP)/place_$(mode).summary.txt) $(TOP)/place.png
 
-$(TOP)/synth.sum: $(RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
+$(TOP)/synth.sum: $(RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON) constraints/ppg_top.sdc $(TOP_DESIGN) FORCE
 	$(call stamp,$(SYNTH_RUN) ppg_top $(THREADS))
 
 $(TOP)/synth.v: $(TOP)/synth.sum
@@ -150,19 +167,19 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 	@rm -f $@
 	$(SYNTH_RUN) ppg_top $(TOP) $(THREADS) > $(TOP)/synth.log 2>&1 || { tail -30 $(TOP)/synth.log; exit 1; }
 
-$(TOP)/floorplan.sum: $(TOP)/synth.v $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_SS.lib flow/top/floorplan.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
+$(TOP)/floorplan.sum: $(TOP)/synth.v $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_SS.lib flow/top/floorplan.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_top.sdc $(TOP_DESIGN) FORCE
 	$(call stamp,$(PNR_RUN) flow/top/floorplan.tcl)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
 	$(call layout,$(TOP),ppg_top,flow/top/floorplan.tcl,$(TOP)/floorplan.log)
 
-$(TOP)/stitch.sum: $(TOP)/floorplan.odb $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_SS.lib flow/top/stitch.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
+$(TOP)/stitch.sum: $(TOP)/floorplan.odb $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_SS.lib flow/top/stitch.tcl $(SCAN_SCRIPTS) $(FLOW_COMMON) constraints/ppg_top.sdc $(TOP_DESIGN) FORCE
 	$(call stamp,$(PNR_RUN) flow/top/stitch.tcl)
 
 $(TOP)/stitch.odb: $(TOP)/stitch.sum
 	$(call layout,$(TOP),ppg_top,flow/top/stitch.tcl,$(TOP)/stitch.log)
 
-$(TOP)/place.sum: $(TOP)/stitch.odb $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_SS.lib flow/top/place.tcl $(FLOW_COMMON) constraints/ppg_top.sdc FORCE
+$(TOP)/place.sum: $(TOP)/stitch.odb $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_SS.lib flow/top/place.tcl $(FLOW_COMMON) constraints/ppg_top.sdc $(TOP_DESIGN) FORCE
 	$(call stamp,$(PNR_RUN) flow/top/place.tcl)
 
 $(TOP)/place.odb: $(TOP)/place.sum
@@ -172,7 +189,7 @@ $(TOP)/place.odb: $(TOP)/place.sum
 
 # $(call reports,LEVEL_DIR,DESIGN): timing of the placement in every mode, and its picture
 define reports
-$(1)/timing.sum: $(1)/place.odb flow/report.tcl $(FLOW_COMMON) constraints/$(2).sdc FORCE
+$(1)/timing.sum: $(1)/place.odb flow/report.tcl $(FLOW_COMMON) constraints/$(2).sdc designs/$(notdir $(1)).json FORCE
 	$$(call stamp,$$(PNR_RUN) flow/report.tcl $(MODES))
 
 $(foreach mode,$(MODES),$(1)/place_$(mode).summary.txt) &: $(1)/timing.sum
@@ -271,8 +288,9 @@ ci-early-top: $(TOP)/synth.v
 	$(call signoff_run,signoff/ppg_top.toml,build/signoff/ci_top_early,--early $(TOP)/synth.v)
 
 # Floorplan and scan targets of the placed levels, against the flow's own
-# settings. CI holds the tile to them; make signoff holds both.
-ci-floorplan: check-floorplan-tile
+# settings. CI holds the tile to them, and the speed grades' design files to
+# the 1.0 GHz grade's; make signoff holds both levels.
+ci-floorplan: check-floorplan-tile check-grades
 
 check-floorplan: check-floorplan-tile check-floorplan-top
 
@@ -325,41 +343,43 @@ define signoff_only
 	if grep -E '^(FAIL|ERROR) ' $(2).log; then echo "sign-off $(1): a check failed"; exit 1; fi
 endef
 
+SIGNOFF_SUMMARY := build/signoff/summary$(GRADE_SUFFIX).txt
+
 signoff:
-	@rm -f build/signoff/summary.txt; mkdir -p build/signoff
+	@rm -f $(SIGNOFF_SUMMARY); mkdir -p build/signoff
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
-	    printf '%-18s %-4s %6d s\n' $$step $$result $$(($$(date +%s) - start)) >> build/signoff/summary.txt; \
+	    printf '%-18s %-4s %6d s\n' $$step $$result $$(($$(date +%s) - start)) >> $(SIGNOFF_SUMMARY); \
 	done; \
 	echo "=== summary"; \
-	cat build/signoff/summary.txt; \
-	echo "$$(grep -c ' pass ' build/signoff/summary.txt) passed, $$failed failed"; \
+	cat $(SIGNOFF_SUMMARY); \
+	echo "$$(grep -c ' pass ' $(SIGNOFF_SUMMARY)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 signoff-tile: tile-final
-	$(call signoff_pass,signoff/ppg_tile.toml,build/signoff/ppg_tile,$(SIGNOFF_RELEASE))
+	$(call signoff_pass,signoff/$(TILE_NAME).toml,build/signoff/$(TILE_NAME),$(SIGNOFF_RELEASE))
 
 # The top counts each tile at the tile's own shift power, which the
 # tile's shift run gives
-TILE_SHIFT_POWER := build/signoff/ppg_tile_shift.power.toml
+TILE_SHIFT_POWER := build/signoff/$(TILE_NAME)_shift.power.toml
 
 signoff-tile-shift: tile-final
-	$(call signoff_only,signoff/ppg_tile_shift.toml,build/signoff/ppg_tile_shift,power$(comma)ir)
-	$(PYTHON) scripts/macro_power.py ppg_tile build/signoff/ppg_tile_shift/report.json $(TILE_SHIFT_POWER)
+	$(call signoff_only,signoff/$(TILE_NAME)_shift.toml,build/signoff/$(TILE_NAME)_shift,power$(comma)ir)
+	$(PYTHON) scripts/macro_power.py ppg_tile build/signoff/$(TILE_NAME)_shift/report.json $(TILE_SHIFT_POWER)
 
 signoff-top: top-final
-	$(call signoff_pass,signoff/ppg_top.toml,build/signoff/ppg_top,--record)
+	$(call signoff_pass,signoff/$(TOP_NAME).toml,build/signoff/$(TOP_NAME),--record)
 
 # The release run's verdict is recorded as printed; a FAIL fails the step
 signoff-top-release: top-final
-	$(call signoff_pass,signoff/ppg_top.toml,build/signoff/ppg_top_release,--release)
+	$(call signoff_pass,signoff/$(TOP_NAME).toml,build/signoff/$(TOP_NAME)_release,--release)
 
 signoff-top-shift: top-final
 	$(call require,$(TILE_SHIFT_POWER))
-	$(call signoff_only,signoff/ppg_top_shift.toml,build/signoff/ppg_top_shift,power$(comma)ir)
+	$(call signoff_only,signoff/$(TOP_NAME)_shift.toml,build/signoff/$(TOP_NAME)_shift,power$(comma)ir)
 
 # Project checks on the final layouts, their bad inputs, the floorplan and
 # bump checks, and the drop of both levels added together
@@ -369,8 +389,8 @@ signoff-checks: top-final
 	    $(MAKE) --no-print-directory $$target CHECK_STAGE=final || status=1; \
 	done; \
 	$(PYTHON) scripts/drop_budget.py \
-	    functional=build/signoff/ppg_tile/report.json,build/signoff/ppg_top/report.json \
-	    shift=build/signoff/ppg_tile_shift/report.json,build/signoff/ppg_top_shift/report.json || status=1; \
+	    functional=build/signoff/$(TILE_NAME)/report.json,build/signoff/$(TOP_NAME)/report.json \
+	    shift=build/signoff/$(TILE_NAME)_shift/report.json,build/signoff/$(TOP_NAME)_shift/report.json || status=1; \
 	exit $$status
 
 # GENERATED TABLES OF THE DOCUMENTS
@@ -379,7 +399,9 @@ signoff-checks: top-final
 .PHONY: doc-tables
 doc-tables:
 	$(call require,$(TOP)/final.def $(TILE)/ppg_tile.lef)
-	$(PYTHON) scripts/dac_pin_table.py --def $(TOP)/final.def --lef $(TILE)/ppg_tile.lef --out doc/dac_pins.rst
+	$(PYTHON) scripts/dac_pin_table.py --def $(TOP)/final.def --lef $(TILE)/ppg_tile.lef --out doc/dac_pins.rst \
+	    --grade "1.0 GHz=designs/ppg_tile.json,signoff/ppg_tile.limits.toml" \
+	    --grade "1.1 GHz=designs/ppg_tile_1100.json,signoff/ppg_tile_1100.limits.toml"
 	$(PYTHON) scripts/drop_map.py --tile build/signoff/ppg_tile --tile-shift build/signoff/ppg_tile_shift \
 	    --top build/signoff/ppg_top --top-shift build/signoff/ppg_top_shift \
 	    --top-shift-tiles $(TILE_SHIFT_POWER) --out doc

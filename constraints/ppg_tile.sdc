@@ -12,7 +12,23 @@ set shift_clocks [expr {$mode in {shift all}}]
 set func_clocks [expr {$mode in {func capture all}}]
 
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+# The period of clk is the first clock of the design file, the one place
+# where a speed grade states it. GRADE (1100, say) names the grade's file.
+set grade ""
+if {[info exists ::GRADE]} {
+    set grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+}
+set design_file designs/ppg_tile[expr {$grade eq "" ? "" : "_$grade"}].json
+set channel [open $design_file]
+set design_text [read $channel]
+close $channel
+if {![regexp {"clocks":\s*\[\s*\{\s*"port":\s*"clk",\s*"period_ns":\s*([0-9.]+)} $design_text -> period_ns]} {
+    error "$design_file: the first clock is not clk with a period"
+}
+set period [expr {round($period_ns * 1000)}]
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 if {$shift_clocks} {
     foreach phase {0 1 2 3} {
@@ -86,7 +102,7 @@ set test_inputs [get_ports {scan_mode scan_en}]
 # Budgets at the tile's edge, as shares of the period:
 #  - Symbol port: register to register across the edge, the sequencer's
 #    register beside the tile's input register. Each side gets half the
-#    period, the top's half including its wire (500 in, 500 out).
+#    period, the top's half including its wire.
 #  - Ring port: a hop from one tile's output register through the top's wires
 #    to the next tile's input register, up to one tile width away. Each tile
 #    keeps a quarter and the wire has the rest (7500 in and out).
@@ -96,18 +112,20 @@ set test_inputs [get_ports {scan_mode scan_en}]
 #    receiving tile. Inputs arrive between 50% and 80% of the period, outputs
 #    owe 30%. The shares are the same at 1 GHz in functional and capture
 #    mode, where the chains hold still but their paths are timed all the same.
+#  - Scan enable and scan mode: half the period, as the symbol port.
 #  - Shift mode: registers behind any port may be on any phase, and a phase is
 #    2.5 ns from the next one. Functional ports are timed against all four
 #    phases with half of that (1250) on each side.
-#  - DAC port: 400 after the mean clock arrival, by the serializer's budget.
+#  - DAC port: 400 after the mean clock arrival, by the serializer's budget,
+#    which is the same for every speed grade.
 
 # PORTS IN FUNCTIONAL AND CAPTURE MODE
 if {$func_clocks} {
     set core [at_mean_arrival clk]
     set ring [at_mean_arrival ring_clk]
-    set_input_delay {*}$core -max 500 $symbol_inputs
+    set_input_delay {*}$core -max [expr {0.5 * $period}] $symbol_inputs
     set_input_delay {*}$core -min 0 $symbol_inputs
-    set_output_delay {*}$core -max 500 $symbol_outputs
+    set_output_delay {*}$core -max [expr {0.5 * $period}] $symbol_outputs
     set_output_delay {*}$core -min 0 $symbol_outputs
     set_output_delay {*}$core -max 400 $dac_outputs
     set_output_delay {*}$core -min 0 $dac_outputs
@@ -117,15 +135,15 @@ if {$func_clocks} {
     set_output_delay {*}$ring -min 0 $ring_outputs
 }
 if {$mode in {func capture}} {
-    set_input_delay {*}$core -max 500 $test_inputs
+    set_input_delay {*}$core -max [expr {0.5 * $period}] $test_inputs
     set_input_delay {*}$core -min 0 $test_inputs
     # The lockup latches run on the group clocks, so in these modes they open
     # at the falling edge of clk. The next tile's first scan register takes
     # its functional input while scan_en is 0, so the hop only has to settle
     # within the period, and scan_out keeps 10% of it for the top's wire.
-    set_input_delay {*}$core -max 800 [get_ports {scan_in[*]}]
-    set_input_delay {*}$core -min 500 [get_ports {scan_in[*]}]
-    set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
+    set_input_delay {*}$core -max [expr {0.8 * $period}] [get_ports {scan_in[*]}]
+    set_input_delay {*}$core -min [expr {0.5 * $period}] [get_ports {scan_in[*]}]
+    set_output_delay {*}$core -max [expr {0.1 * $period}] [get_ports {scan_out[*]}]
     set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 }
 
@@ -179,10 +197,10 @@ if {$func_clocks} {
     set ring_registers [all_registers -clock ring_clk]
 
     # Ring to core: request toggles and the held copies of the registers
-    set_max_delay 1000 -ignore_clock_latency -from $ring_registers -to $core_registers
+    set_max_delay $period -ignore_clock_latency -from $ring_registers -to $core_registers
     set_false_path -hold -from $ring_registers -to $core_registers
 
     # Core to ring: acknowledge and snapshot toggles and the status snapshots
-    set_max_delay 1000 -ignore_clock_latency -from $core_registers -to $ring_registers
+    set_max_delay $period -ignore_clock_latency -from $core_registers -to $ring_registers
     set_false_path -hold -from $core_registers -to $ring_registers
 }

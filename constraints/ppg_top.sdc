@@ -12,7 +12,23 @@ set shift_clocks [expr {$mode in {shift all}}]
 set func_clocks [expr {$mode in {func capture all}}]
 
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+# The period of clk is the first clock of the design file, the one place
+# where a speed grade states it. GRADE (1100, say) names the grade's file.
+set grade ""
+if {[info exists ::GRADE]} {
+    set grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+}
+set design_file designs/ppg_top[expr {$grade eq "" ? "" : "_$grade"}].json
+set channel [open $design_file]
+set design_text [read $channel]
+close $channel
+if {![regexp {"clocks":\s*\[\s*\{\s*"port":\s*"clk",\s*"period_ns":\s*([0-9.]+)} $design_text -> period_ns]} {
+    error "$design_file: the first clock is not clk with a period"
+}
+set period [expr {round($period_ns * 1000)}]
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 if {$shift_clocks} {
     foreach phase {0 1 2 3} {
@@ -113,7 +129,7 @@ if {$func_clocks} {
     set_input_delay {*}$ring -min 0 $host_inputs
     set_output_delay {*}$ring -max 5000 $host_outputs
     set_output_delay {*}$ring -min 0 $host_outputs
-    set_input_delay {*}$core -max 500 [get_ports rst_n]
+    set_input_delay {*}$core -max [expr {0.5 * $period}] [get_ports rst_n]
     set_input_delay {*}$core -min 0 [get_ports rst_n]
     set_input_delay {*}$ring -max 5000 [get_ports ring_rst_n]
     set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
@@ -121,7 +137,7 @@ if {$func_clocks} {
     set_output_delay {*}$core -min 0 $dac_outputs
 }
 if {$mode in {func capture}} {
-    set_input_delay {*}$core -max 500 $test_inputs
+    set_input_delay {*}$core -max [expr {0.5 * $period}] $test_inputs
     set_input_delay {*}$core -min 0 $test_inputs
 
     # The tester holds scan_in still outside shift, and only the register
@@ -131,7 +147,7 @@ if {$mode in {func capture}} {
     set ring_starts [own_registers ring_clk]
     foreach port [get_ports {scan_in[*]}] {
         set reference $core
-        set budget 500
+        set budget [expr {0.5 * $period}]
         foreach cell [get_fanout -from $port -endpoints_only -only_cells -flat] {
             if {$cell in $ring_starts} {
                 set reference $ring
@@ -141,7 +157,7 @@ if {$mode in {func capture}} {
         set_input_delay {*}$reference -max $budget $port
         set_input_delay {*}$reference -min 0 $port
     }
-    set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core -max [expr {0.5 * $period}] [get_ports {scan_out[*]}]
     set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 }
 
@@ -195,10 +211,10 @@ if {$func_clocks} {
     set ring_registers [own_registers ring_clk]
 
     # Ring to core: request toggles and the held copies of the registers
-    set_max_delay 1000 -ignore_clock_latency -from $ring_registers -to $core_registers
+    set_max_delay $period -ignore_clock_latency -from $ring_registers -to $core_registers
     set_false_path -hold -from $ring_registers -to $core_registers
 
     # Core to ring: acknowledge, snapshot and ready toggles and the status snapshots
-    set_max_delay 1000 -ignore_clock_latency -from $core_registers -to $ring_registers
+    set_max_delay $period -ignore_clock_latency -from $core_registers -to $ring_registers
     set_false_path -hold -from $core_registers -to $ring_registers
 }

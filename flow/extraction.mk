@@ -2,14 +2,15 @@
 # The level's timing models, its hand-off SPEF and the read-back check all
 # take sign-off's extraction, so that every view of a level comes from one
 # set of parasitics. A whole run of the current layout serves, else a timing
-# run of its own (build/signoff/views_DESIGN). The parasitics by corner and
+# run of its own (build/signoff/views_NAME). The parasitics by corner and
 # the constraints as sign-off read them, by mode and corner, are copied to
-# build/DESIGN/signoff.
+# build/NAME/signoff. NAME is the level's configuration, ppg_tile_1100 for
+# the tile of the 1.1 GHz grade.
 SIGNOFF_CORNERS := SS TT FF
 
-# $(call signoff_extraction,DESIGN,INPUTS)
+# $(call signoff_extraction,NAME,DESIGN,INPUTS)
 define signoff_extraction
-build/$(1)/signoff.sum: $(2) constraints/$(1).sdc signoff/$(1).toml scripts/check_views.py FORCE
+build/$(1)/signoff.sum: $(3) constraints/$(2).sdc designs/$(1).json signoff/$(1).toml scripts/check_views.py FORCE
 	$$(call stamp,$$(SIGNOFF) run --only slack $$(SIGNOFF_THREADS))
 
 $(foreach corner,$(SIGNOFF_CORNERS),build/$(1)/signoff/$(corner).spef \
@@ -38,6 +39,6 @@ $(foreach corner,$(SIGNOFF_CORNERS),build/$(1)/signoff/$(corner).spef \
 	echo $$$$source > build/$(1)/signoff/source.txt
 endef
 
-$(eval $(call signoff_extraction,ppg_tile,$(TILE)/final.def $(TILE)/final.gds))
-$(eval $(call signoff_extraction,ppg_top,$(TOP)/final.def $(TOP)/final.gds $(TILE)/ppg_tile.lef $(TILE)/final.gds \
+$(eval $(call signoff_extraction,$(TILE_NAME),ppg_tile,$(TILE)/final.def $(TILE)/final.gds))
+$(eval $(call signoff_extraction,$(TOP_NAME),ppg_top,$(TOP)/final.def $(TOP)/final.gds $(TILE)/ppg_tile.lef $(TILE)/final.gds \
     $(foreach corner,$(SIGNOFF_CORNERS),$(TILE)/ppg_tile_$(corner).lib)))

@@ -1,10 +1,11 @@
 # HAND-OFF VIEWS
-# Every view goes to build/handoff by kind: gds, lef, lib, verilog (with and
-# without fill, decap and taps), spef and sdc. Sums and logs of the steps go
-# to its folder work.
+# Every view goes to build/handoff (build/handoff_1100 for GRADE=1100) by
+# kind: gds, lef, lib, verilog (with and without fill, decap and taps), spef
+# and sdc. The views of every grade have the same names. Sums and logs of the
+# steps go to its folder work.
 .PHONY: handoff check-views check-cases-views
 
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(GRADE_SUFFIX)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_DESIGNS := ppg_tile ppg_top
@@ -46,7 +47,7 @@ $(HANDOFF)/verilog/ppg_top_physical.v: $(TOP)/final.def $(TILE)/ppg_tile.lef scr
 # THE TOP'S LIBERTY AND ABSTRACT
 # One session for each corner, from sign-off's parasitics, the abstract with
 # the slow one
-$(HANDOFF_WORK)/views.sum: $(TOP)/final.odb $(foreach corner,$(HANDOFF_CORNERS),build/ppg_top/signoff/$(corner).spef \
+$(HANDOFF_WORK)/views.sum: $(TOP)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/signoff/$(corner).spef \
         $(TILE)/ppg_tile_$(corner).lib) flow/top/views.tcl $(TOP_COMMON) FORCE
 	$(call stamp,$(PNR_RUN) flow/top/views.tcl $(HANDOFF_CORNERS))
 
@@ -54,7 +55,7 @@ $(HANDOFF)/lef/ppg_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/pp
 	@mkdir -p $(HANDOFF)/lef $(HANDOFF)/lib
 	@for corner in $(HANDOFF_CORNERS); do \
 	    echo "views: ppg_top at $$corner"; \
-	    CORNER=$$corner SPEF=build/ppg_top/signoff/$$corner.spef LIBERTY=$(HANDOFF)/lib/ppg_top_$$corner.lib \
+	    CORNER=$$corner SPEF=$(TOP)/signoff/$$corner.spef LIBERTY=$(HANDOFF)/lib/ppg_top_$$corner.lib \
 	        ABSTRACT=$(HANDOFF)/lef/ppg_top.lef \
 	        DESIGN=ppg_top OUT=$(TOP) $(PNR_RUN) flow/top/views.tcl > $(HANDOFF_WORK)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
@@ -63,9 +64,9 @@ $(HANDOFF)/lef/ppg_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/pp
 # PARASITICS AND CONSTRAINTS AS SIGN-OFF READ THEM
 # Copies of each level's sign-off extraction and effective constraints
 $(foreach design,$(HANDOFF_DESIGNS),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(eval $(call handoff_copy,spef/$(design)_$(corner).spef,build/$(design)/signoff/$(corner).spef))\
+    $(eval $(call handoff_copy,spef/$(design)_$(corner).spef,build/$(design)$(GRADE_SUFFIX)/signoff/$(corner).spef))\
     $(foreach mode,$(MODES),\
-        $(eval $(call handoff_copy,sdc/$(design)_$(mode)_$(corner).sdc,build/$(design)/signoff/$(mode)_$(corner).sdc)))))
+        $(eval $(call handoff_copy,sdc/$(design)_$(mode)_$(corner).sdc,build/$(design)$(GRADE_SUFFIX)/signoff/$(mode)_$(corner).sdc)))))
 
 # READ-BACK CHECK
 # Each abstract against its layout: size, pins, metals, and the room that
@@ -83,9 +84,9 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_OPTIMISM_PS := 0.1
 VIEWS_PESSIMISM_PS := 2
 VIEWS_PORT_LIMITS := --pessimism-port scan_en=50
-VIEWS_FLAT_ppg_tile = NETLIST=$(TILE)/final.v SPEF=build/ppg_tile/signoff/$$corner.spef
-VIEWS_FLAT_ppg_top = NETLIST=$(TOP)/final.v SPEF=build/ppg_top/signoff/$$corner.spef \
-    TILE_NETLIST=$(TILE)/final.v TILE_SPEF=build/ppg_tile/signoff/$$corner.spef TILES="$(FLAT_TILES)"
+VIEWS_FLAT_ppg_tile = NETLIST=$(TILE)/final.v SPEF=$(TILE)/signoff/$$corner.spef
+VIEWS_FLAT_ppg_top = NETLIST=$(TOP)/final.v SPEF=$(TOP)/signoff/$$corner.spef \
+    TILE_NETLIST=$(TILE)/final.v TILE_SPEF=$(TILE)/signoff/$$corner.spef TILES="$(FLAT_TILES)"
 
 # $(call views_model,DESIGN,LIBERTY,FIGURES): port arcs of a level's abstract and Liberty (shell: $$corner)
 views_model = $(CHECK_RUN) $(3:.txt=.log) 300 env DESIGN=$(1) SIDE=model CORNER=$$corner FIGURES=$(3) \
@@ -102,7 +103,7 @@ views_compare = $(CHECK_RUN) $(if $(5),--expect "$(5)") $(4) 60 $(PYTHON) script
 
 # $(call views_abstract,LEF,DESIGN,LOG[,EXPECT]): an abstract against its layout
 views_abstract = $(CHECK_RUN) $(if $(4),--expect "$(4)") $(3) 600 $(PYTHON) scripts/check_views.py abstract \
-    --lef $(1) --gds $(HANDOFF)/gds/$(2).gds --def build/$(2)/final.def
+    --lef $(1) --gds $(HANDOFF)/gds/$(2).gds --def build/$(2)$(GRADE_SUFFIX)/final.def
 
 check-views: $(HANDOFF_VIEWS) scripts/check_views.py scripts/check_views.tcl
 	$(call require,$(TOP)/final.def $(TILE)/final.def)

@@ -10,7 +10,7 @@ foreach lef $kit_cell_lefs {
 }
 if {$design eq "ppg_top"} {
     read_lef $kit_sram_lef
-    read_lef $out/../ppg_tile/ppg_tile.lef
+    read_lef [expr {[info exists ::env(TILE_DIR)] ? $::env(TILE_DIR) : "$out/../ppg_tile"}]/ppg_tile.lef
 }
 read_def $out/$stage.def
 

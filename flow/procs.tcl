@@ -3,6 +3,13 @@ source [file join [file dirname [info script]] kit.tcl]
 set design $::env(DESIGN)
 set out $::env(OUT)
 
+# The top takes the tile's views of its own speed grade
+if {[info exists ::env(TILE_DIR)]} {
+    set tile_dir $::env(TILE_DIR)
+} else {
+    set tile_dir $out/../ppg_tile
+}
+
 # Technology, cells and the Liberty of one corner, with the SRAM at the top
 proc read_kit {corner} {
     global kit_tech_lef kit_cell_lefs kit_sram_lef kit_sram_lib kit_libs kit_rc_script
@@ -12,14 +19,14 @@ proc read_kit {corner} {
     }
     if {$::design eq "ppg_top"} {
         read_lef $kit_sram_lef
-        read_lef $::out/../ppg_tile/ppg_tile.lef
+        read_lef $::tile_dir/ppg_tile.lef
     }
     foreach lib $kit_libs($corner) {
         read_liberty $lib
     }
     if {$::design eq "ppg_top"} {
         read_liberty $kit_sram_lib
-        read_liberty $::out/../ppg_tile/ppg_tile_$corner.lib
+        read_liberty $::tile_dir/ppg_tile_$corner.lib
     }
 }
 

@@ -1,4 +1,4 @@
-# Lane tile from its placement to the hand-off views, in build/ppg_tile:
+# Lane tile from its placement to the hand-off views, in build/ppg_tile (build/ppg_tile_1100 for GRADE=1100):
 #
 #   make tile-cts       clock tree and timing repair at SS and FF (cts.odb/.def)
 #   make tile-grt       global route and repair on its estimates (grt.odb/.def)
@@ -18,7 +18,7 @@ TILE_THREADS := 8
 TILE_RUN = $(subst -threads $(THREADS),-threads $(TILE_THREADS),$(PNR_RUN))
 TILE_VIEW_RUN = $(subst -threads $(THREADS),-threads $(TILE_THREADS),$(VIEW_RUN))
 GDS_MERGE := klayout
-TILE_COMMON := flow/tile/common.tcl $(FLOW_COMMON) constraints/ppg_tile.sdc
+TILE_COMMON := flow/tile/common.tcl $(FLOW_COMMON) constraints/ppg_tile.sdc $(TILE_DESIGN)
 TILE_STAGES := cts grt final
 TILE_CORNERS := SS TT FF
 
@@ -104,15 +104,30 @@ $(foreach stage,$(TILE_STAGES),$(eval $(call tile_timing,$(stage))))
 # Each corner's model is written in a session of its own from sign-off's
 # parasitics, the abstract with the slow one. The abstract is joined from its
 # merged and drawn forms.
-$(TILE)/views.sum: $(TILE)/final.odb $(foreach corner,$(TILE_CORNERS),build/ppg_tile/signoff/$(corner).spef) \
+$(TILE)/views.sum: $(TILE)/final.odb $(foreach corner,$(TILE_CORNERS),$(TILE)/signoff/$(corner).spef) \
         flow/tile/views.tcl scripts/abstract_pins.py $(TILE_COMMON) FORCE
 	$(call stamp,$(TILE_RUN) flow/tile/views.tcl $(TILE_CORNERS))
 
 $(TILE)/ppg_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/ppg_tile_$(corner).lib) &: $(TILE)/views.sum
 	@for corner in $(TILE_CORNERS); do \
 	    echo "views: ppg_tile at $$corner"; \
-	    CORNER=$$corner SPEF=build/ppg_tile/signoff/$$corner.spef LIBERTY=$(TILE)/ppg_tile_$$corner.lib \
+	    CORNER=$$corner SPEF=$(TILE)/signoff/$$corner.spef LIBERTY=$(TILE)/ppg_tile_$$corner.lib \
 	        DESIGN=ppg_tile OUT=$(TILE) $(TILE_RUN) flow/tile/views.tcl \
 	        > $(TILE)/views_$$corner.log 2>&1 || { tail -20 $(TILE)/views_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/abstract_pins.py $(TILE)/ppg_tile_merged.lef $(TILE)/ppg_tile_shapes.lef $(TILE)/ppg_tile.lef
+
+# SETUP WORKLIST
+# Every setup endpoint with less than WORKLIST_MARGIN_PS of slack at SS in
+# functional mode, by unit, after each stage. With a margin of 91 the 1.0 GHz
+# grade is read against the 1.1 GHz grade's shorter period.
+.PHONY: tile-worklist
+WORKLIST_MARGIN_PS ?= 0
+WORKLIST_STAGES := place cts grt final
+
+tile-worklist: $(foreach stage,$(WORKLIST_STAGES),$(TILE)/$(stage).odb) $(TILE)/final.spef
+	@for stage in $(WORKLIST_STAGES); do \
+	    STAGE=$$stage MARGIN_PS=$(WORKLIST_MARGIN_PS) DESIGN=ppg_tile OUT=$(TILE) $(TILE_RUN) flow/tile/worklist.tcl \
+	        > $(TILE)/$${stage}_worklist.log 2>&1 || { tail -20 $(TILE)/$${stage}_worklist.log; exit 1; }; \
+	    cat $(TILE)/$${stage}_worklist.txt; \
+	done

@@ -1,4 +1,4 @@
-# Top from its placement onwards, in build/ppg_top:
+# Top from its placement onwards, in build/ppg_top (build/ppg_top_1100 for GRADE=1100):
 #
 #   make top-cts       clock tree and timing repair at SS and FF (cts.odb/.def)
 #   make top-grt       global route and repair on its estimates (grt.odb/.def)
@@ -12,7 +12,7 @@
 
 TOP_THREADS := 6
 TOP_RUN = $(subst -threads $(THREADS),-threads $(TOP_THREADS),$(PNR_RUN))
-TOP_COMMON := flow/top/common.tcl flow/tile/common.tcl $(FLOW_COMMON) constraints/ppg_top.sdc \
+TOP_COMMON := flow/top/common.tcl flow/tile/common.tcl $(FLOW_COMMON) constraints/ppg_top.sdc $(TOP_DESIGN) \
               $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_SS.lib $(TILE)/ppg_tile_FF.lib
 
 # $(call top_layout,SCRIPT,LOG): one stage of the top after placement
@@ -97,9 +97,11 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_timing,$(stage))))
 
 # BUMP FEED POINTS
 # The top's sign-off configuration includes the feed points that the
-# floorplan writes from its bump array.
+# floorplan writes from its bump array. Every speed grade takes the 1.0 GHz
+# grade's bumps, so for a grade check-bumps is the drop-in check of its bumps.
 .PHONY: top-bumps check-bumps
 top-bumps: $(TOP)/floorplan.odb
+	@if [ -n "$(GRADE)" ]; then echo "top-bumps: a speed grade takes the 1.0 GHz grade's bumps"; exit 1; fi
 	cp $(TOP)/bumps.toml signoff/ppg_top.bumps.toml
 
 check-bumps: $(TOP)/floorplan.odb

@@ -171,8 +171,17 @@ if {$side eq "model"} {
 # The level's clocks with no uncertainty and no latency outside the level.
 # Each is exclusive of the others, so an arc is launched and captured by
 # one clock.
+# The period of clk is the speed grade's, from its design file.
 set clocks {clk ring_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3}
-create_clock -name clk -period 1000 [get_ports clk]
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set design_file designs/$design[expr {$grade eq "" ? "" : "_$grade"}].json
+set channel [open $design_file]
+set design_text [read $channel]
+close $channel
+if {![regexp {"clocks":\s*\[\s*\{\s*"port":\s*"clk",\s*"period_ns":\s*([0-9.]+)} $design_text -> period_ns]} {
+    stop "$design_file: the first clock is not clk with a period"
+}
+create_clock -name clk -period [expr {round($period_ns * 1000)}] [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 foreach phase {0 1 2 3} {
     set rise [expr {2500 * $phase}]

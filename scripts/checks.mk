@@ -4,9 +4,9 @@ include tools/checks.mk
         check-cells check-cells-tile check-cells-top check-clock check-clock-tile check-clock-top \
         check-cases check-cases-scan check-cases-xprop check-cases-layout check-cases-run check-case-scan-good \
         check-flat check-cases-flat check-dac-ports check-cases-dac-ports check-cases-drop \
-        check-top-area check-cases-top-area
+        check-top-area check-cases-top-area check-dropin check-cases-dropin check-grades check-cases-grades
 
-CHECKS := build/checks
+CHECKS := build/checks$(GRADE_SUFFIX)
 CHECK_STAGE ?= place
 CHECK_CLOCK_STAGE ?= $(CHECK_STAGE)
 CHECK_CORNERS ?= SS FF
@@ -51,25 +51,25 @@ define require
 	done
 endef
 
-$(CHECKS)/ppg_tile/%.v: build/ppg_tile/%.def scripts/check_netlist.tcl
+$(CHECKS)/ppg_tile/%.v: $(TILE)/%.def scripts/check_netlist.tcl
 	@mkdir -p $(@D)
 	DEF=$< NETLIST=$@ BLOCK_LEFS= $(CHECK_PNR_RUN) scripts/check_netlist.tcl > $(@:.v=.log) 2>&1 \
 	    || { tail -20 $(@:.v=.log); exit 1; }
 
-$(CHECKS)/ppg_top/%.v: build/ppg_top/%.def scripts/check_netlist.tcl
-	$(call require,build/ppg_tile/ppg_tile.lef)
+$(CHECKS)/ppg_top/%.v: $(TOP)/%.def scripts/check_netlist.tcl
+	$(call require,$(TILE)/ppg_tile.lef)
 	@mkdir -p $(@D)
-	DEF=$< NETLIST=$@ BLOCK_LEFS="build/ppg_tile/ppg_tile.lef $(KIT_SRAM_LEF)" \
+	DEF=$< NETLIST=$@ BLOCK_LEFS="$(TILE)/ppg_tile.lef $(KIT_SRAM_LEF)" \
 	    $(CHECK_PNR_RUN) scripts/check_netlist.tcl > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
 
-$(CHECKS)/ppg_tile/chains.spec: build/ppg_tile/chains.txt scripts/scan_chains.py
+$(CHECKS)/ppg_tile/chains.spec: $(TILE)/chains.txt scripts/scan_chains.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/scan_chains.py tile $< $@ > /dev/null
 
-$(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec: build/ppg_top/chains.txt build/ppg_tile/chains.txt \
+$(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec: $(TOP)/chains.txt $(TILE)/chains.txt \
         $(CHECKS)/ppg_top/$(CHECK_STAGE).v scripts/scan_chains.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/scan_chains.py top build/ppg_top/chains.txt build/ppg_tile/chains.txt \
+	$(PYTHON) scripts/scan_chains.py top $(TOP)/chains.txt $(TILE)/chains.txt \
 	    $(CHECKS)/ppg_top/$(CHECK_STAGE).v $@ > /dev/null
 
 # SCAN SHIFT SIMULATION
@@ -151,15 +151,15 @@ check-xprop-top: $(RVT_MODELS) $(wildcard rtl/*.v) $(XPROP_BENCH) tb/xprop/ppg_x
 # CELL SHARES
 check-cells: check-cells-tile check-cells-top
 
-check-cells-tile: build/ppg_tile/$(CHECK_STAGE).def scripts/check_cells.py
+check-cells-tile: $(TILE)/$(CHECK_STAGE).def scripts/check_cells.py
 	@$(CHECK_RUN) $(CHECKS)/ppg_tile/cells_$(CHECK_STAGE).log 300 \
 	    $(PYTHON) scripts/check_cells.py --def $< --lef $(KIT_CELL_LEFS) --flow-dir flow/tile \
 	    --stage $(CHECK_STAGE) --hold-prefix $(HOLD_BUFFER_PREFIX) --tile
 
-check-cells-top: build/ppg_top/$(CHECK_STAGE).def scripts/check_cells.py
-	$(call require,build/ppg_tile/ppg_tile.lef)
+check-cells-top: $(TOP)/$(CHECK_STAGE).def scripts/check_cells.py
+	$(call require,$(TILE)/ppg_tile.lef)
 	@$(CHECK_RUN) $(CHECKS)/ppg_top/cells_$(CHECK_STAGE).log 300 \
-	    $(PYTHON) scripts/check_cells.py --def $< --lef $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) build/ppg_tile/ppg_tile.lef \
+	    $(PYTHON) scripts/check_cells.py --def $< --lef $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) $(TILE)/ppg_tile.lef \
 	    --flow-dir flow/top --stage $(CHECK_STAGE) --hold-prefix $(HOLD_BUFFER_PREFIX)
 
 # CLOCK TREE
@@ -170,7 +170,7 @@ define clock_run
 	@for mode in func capture shift; do \
 	    for corner in $(CHECK_CORNERS); do \
 	        $(CHECK_RUN) $(CHECKS)/$(1)/clock_$(basename $(notdir $(2)))_$${mode}_$$corner.log $(CHECK_TIMEOUT) \
-	            env DESIGN=$(1) OUT=build/$(1) DB=$(2) MODE=$$mode CORNER=$$corner REPORT_DIR=$(CHECKS)/$(1) \
+	            env DESIGN=$(1) OUT=build/$(1)$(GRADE_SUFFIX) DB=$(2) MODE=$$mode CORNER=$$corner REPORT_DIR=$(CHECKS)/$(1) \
 	            $(CHECK_PNR_RUN) scripts/check_clock.tcl || exit 1; \
 	    done; \
 	done
@@ -178,8 +178,8 @@ endef
 
 check-clock: check-clock-tile check-clock-top
 
-CHECK_CLOCK_DB_TILE ?= build/ppg_tile/$(CHECK_CLOCK_STAGE).odb
-CHECK_CLOCK_DB_TOP ?= build/ppg_top/$(CHECK_CLOCK_STAGE).odb
+CHECK_CLOCK_DB_TILE ?= $(TILE)/$(CHECK_CLOCK_STAGE).odb
+CHECK_CLOCK_DB_TOP ?= $(TOP)/$(CHECK_CLOCK_STAGE).odb
 
 check-clock-tile: scripts/check_clock.tcl
 	@echo "clock: ppg_tile, $(CHECK_CLOCK_DB_TILE)"
@@ -202,8 +202,8 @@ FLAT_UNANNOTATED_LIMIT ?= 10
 FLAT := $(CHECKS)/flat
 FLAT_TILES := u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7
 ifeq ($(FLAT_STAGE),final)
-FLAT_TOP_NETLIST := build/ppg_top/final.v
-FLAT_TOP_SPEF := build/ppg_top/final.spef
+FLAT_TOP_NETLIST := $(TOP)/final.v
+FLAT_TOP_SPEF := $(TOP)/final.spef
 else
 FLAT_TOP_NETLIST := $(CHECKS)/ppg_top/$(FLAT_STAGE).v
 FLAT_TOP_SPEF :=
@@ -212,7 +212,7 @@ endif
 # $(call flat_inputs,TOP_NETLIST,TOP_SPEF,TILE_NETLIST,TILE_SPEF,TILES,SDC,LIMIT): the script's environment
 flat_inputs = TOP_NETLIST=$(1) TOP_SPEF=$(2) TILE_NETLIST=$(3) TILE_SPEF=$(4) TILES="$(5)" SDC=$(6) \
     UNANNOTATED_LIMIT=$(7)
-FLAT_INPUTS = $(call flat_inputs,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),build/ppg_tile/final.v,build/ppg_tile/final.spef,$\
+FLAT_INPUTS = $(call flat_inputs,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(TILE)/final.v,$(TILE)/final.spef,$\
     $(FLAT_TILES),constraints/ppg_top.sdc,$(FLAT_UNANNOTATED_LIMIT))
 
 check-flat: scripts/flat_timing.tcl constraints/ppg_top.sdc
@@ -221,7 +221,7 @@ ifeq ($(FLAT_STAGE),final)
 else
 	@$(MAKE) --no-print-directory $(FLAT_TOP_NETLIST) CHECK_STAGE=$(FLAT_STAGE)
 endif
-	$(call require,build/ppg_tile/final.v build/ppg_tile/final.spef)
+	$(call require,$(TILE)/final.v $(TILE)/final.spef)
 	@mkdir -p $(FLAT)
 	@rm -f $(FLAT)/$(FLAT_STAGE)_*.summary.txt
 	@failed=0; \
@@ -262,7 +262,7 @@ endef
 expect_of = $(shell sed -n 's/^expect: //p' $(1))
 
 check-cases: check-cases-scan check-cases-xprop check-cases-layout check-cases-flat check-cases-dac-ports \
-             check-cases-drop check-cases-top-area check-cases-run
+             check-cases-drop check-cases-top-area check-cases-dropin check-cases-grades check-cases-run
 
 SCAN_CASE := tests/cases/scan
 
@@ -332,7 +332,7 @@ check-cases-layout:
 	done
 	@echo "case: clock, $(LAYOUT_CASE)/tile.def has no tree"
 	@$(CHECK_RUN) --expect "no clock tree yet" $(CASES)/layout/clock.log $(CHECK_TIMEOUT) \
-	    env DESIGN=ppg_tile OUT=build/ppg_tile DB=$(LAYOUT_CASE)/tile.def MODE=func CORNER=SS REPORT_DIR=$(CASES)/layout \
+	    env DESIGN=ppg_tile OUT=$(TILE) DB=$(LAYOUT_CASE)/tile.def MODE=func CORNER=SS REPORT_DIR=$(CASES)/layout \
 	    $(CHECK_PNR_RUN) scripts/check_clock.tcl
 
 # DAC PORTS
@@ -342,10 +342,10 @@ check-cases-layout:
 # once routed), the notch is obstructed beyond the landing pins, and each
 # tile DAC port is driven by a buffer.
 check-dac-ports: scripts/check_dac_ports.py
-	$(call require,build/ppg_top/$(CHECK_STAGE).def build/ppg_tile/$(CHECK_STAGE).def build/ppg_tile/ppg_tile.lef)
+	$(call require,$(TOP)/$(CHECK_STAGE).def $(TILE)/$(CHECK_STAGE).def $(TILE)/ppg_tile.lef)
 	@$(CHECK_RUN) $(CHECKS)/ppg_top/dac_ports_$(CHECK_STAGE).log 120 \
 	    $(PYTHON) scripts/check_dac_ports.py $(if $(filter final,$(CHECK_STAGE)),--routed) \
-	    build/ppg_top/$(CHECK_STAGE).def build/ppg_tile/$(CHECK_STAGE).def build/ppg_tile/ppg_tile.lef
+	    $(TOP)/$(CHECK_STAGE).def $(TILE)/$(CHECK_STAGE).def $(TILE)/ppg_tile.lef
 
 DAC_CASE := tests/cases/dac_ports
 DAC_CASE_FILES = $(1)/top.def $(1)/tile.def $(1)/tile.lef
@@ -373,9 +373,9 @@ TOP_AREA_CASE := tests/cases/top_area
 TOP_AREA_CASE_LEFS = $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) $(1)/ppg_tile.lef
 
 check-top-area: scripts/check_top_area.py
-	$(call require,build/ppg_top/final.def build/ppg_tile/ppg_tile.lef)
-	@$(CHECK_RUN) $(CHECKS)/ppg_top/top_area.log 120 $(PYTHON) scripts/check_top_area.py build/ppg_top/final.def \
-	    --lef $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) build/ppg_tile/ppg_tile.lef --max-die-area $(TOP_AREA_LIMIT)
+	$(call require,$(TOP)/final.def $(TILE)/ppg_tile.lef)
+	@$(CHECK_RUN) $(CHECKS)/ppg_top/top_area.log 120 $(PYTHON) scripts/check_top_area.py $(TOP)/final.def \
+	    --lef $(KIT_CELL_LEFS) $(KIT_SRAM_LEF) $(TILE)/ppg_tile.lef --max-die-area $(TOP_AREA_LIMIT)
 	@grep -hE '^(die|spine|utilization):' $(CHECKS)/ppg_top/top_area.log
 
 check-cases-top-area: scripts/check_top_area.py
@@ -437,5 +437,60 @@ check-cases-run: $(RVT_MODELS)
 	@$(CHECK_RUN) --expect "exit status 127" $(CASES)/run/tool.log 120 \
 	    $(MAKE) --no-print-directory check-case-scan-good SIM=$(CASES)/run/no-simulator
 	@echo "case: no DEF of stage missing_stage"
-	@$(CHECK_RUN) --expect "No rule to make target 'build/ppg_tile/missing_stage.def'" $(CASES)/run/def.log 60 \
+	@$(CHECK_RUN) --expect "No rule to make target '$(TILE)/missing_stage.def'" $(CASES)/run/def.log 60 \
 	    $(MAKE) --no-print-directory check-cells-tile CHECK_STAGE=missing_stage
+
+# DROP-IN OF A SPEED GRADE
+# A speed grade keeps the outlines, pins and bumps of the 1.0 GHz grade, whose
+# abstracts and bumps of release 1.1 are tabled in doc/dropin. A grade's
+# hand-off abstracts and its top's bumps are held to those tables.
+DROPIN := doc/dropin
+DROPIN_CASE := tests/cases/dropin
+
+# $(call dropin_run,LOG,PAIRS[,EXPECT]): the drop-in comparison of GRADE=REFERENCE pairs
+dropin_run = $(CHECK_RUN) $(if $(3),--expect "$(3)") $(1) 120 $(PYTHON) scripts/check_dropin.py compare $(2)
+
+check-dropin: scripts/check_dropin.py
+	$(call require,$(HANDOFF)/lef/ppg_tile.lef $(HANDOFF)/lef/ppg_top.lef $(TOP)/bumps.toml)
+	@$(call dropin_run,$(CHECKS)/dropin.log,$\
+	    $(HANDOFF)/lef/ppg_tile.lef=$(DROPIN)/ppg_tile.pins.txt $\
+	    $(HANDOFF)/lef/ppg_top.lef=$(DROPIN)/ppg_top.pins.txt $(TOP)/bumps.toml=$(DROPIN)/ppg_top.bumps.txt)
+	@grep -hE '^drop-in: .* differences?$$' $(CHECKS)/dropin.log
+
+dropin_case = $(1)/tile.lef=$(1)/tile.pins.txt $(1)/bumps.toml=$(1)/bumps.txt
+
+check-cases-dropin: scripts/check_dropin.py
+	@echo "case: drop-in, $(DROPIN_CASE) as generated"
+	@$(call dropin_run,$(CASES)/dropin/good.log,$(call dropin_case,$(DROPIN_CASE)))
+	@for patch in $(sort $(wildcard $(DROPIN_CASE)/*.patch)); do \
+	    copy=$(CASES)/dropin/$$(basename $$patch .patch); \
+	    echo "case: drop-in, $$patch"; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r $(DROPIN_CASE)/. $$copy/; \
+	    patch -s -p1 -d $$copy < $$patch || { echo "CHECK FAIL: $$patch does not apply"; exit 1; }; \
+	    $(call dropin_run,$$copy.log,$(call dropin_case,$$copy),$$(sed -n 's/^expect: //p' $$patch)) || exit 1; \
+	done
+
+# DESIGN FILES OF THE SPEED GRADES
+# A grade's design file is the one place of its period: it must be the 1.0
+# GHz grade's file in everything else.
+GRADES := 1100
+GRADES_CASE := tests/cases/grades
+
+check-grades: scripts/check_grades.py
+	@$(CHECK_RUN) $(CHECKS)/grades.log 60 $(PYTHON) scripts/check_grades.py \
+	    $(foreach grade,$(GRADES),designs/ppg_tile.json=designs/ppg_tile_$(grade).json \
+	        designs/ppg_top.json=designs/ppg_top_$(grade).json)
+	@grep -h '^grade:' $(CHECKS)/grades.log
+
+check-cases-grades: scripts/check_grades.py
+	@echo "case: grades, $(GRADES_CASE) as generated"
+	@$(CHECK_RUN) $(CASES)/grades/good.log 60 $(PYTHON) scripts/check_grades.py \
+	    $(GRADES_CASE)/base.json=$(GRADES_CASE)/grade.json
+	@for patch in $(sort $(wildcard $(GRADES_CASE)/*.patch)); do \
+	    copy=$(CASES)/grades/$$(basename $$patch .patch); \
+	    echo "case: grades, $$patch"; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r $(GRADES_CASE)/. $$copy/; \
+	    patch -s -p1 -d $$copy < $$patch || { echo "CHECK FAIL: $$patch does not apply"; exit 1; }; \
+	    $(CHECK_RUN) --expect "$$(sed -n 's/^expect: //p' $$patch)" $$copy.log 60 \
+	        $(PYTHON) scripts/check_grades.py $$copy/base.json=$$copy/grade.json || exit 1; \
+	done

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 import tomllib
@@ -181,7 +182,7 @@ def centre(box):
 
 # TIMING OF THE DAC PORTS
 
-def read_budget(sdc_path, limits_path):
+def read_budget(sdc_path, grades):
     sdc = open(sdc_path).read()
     references = dict(re.findall(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]", sdc, re.M))
     delays = re.findall(r"^\s*set_output_delay\s+\{\*\}\$(\w+)\s+-(max|min)\s+([\d.]+)\s+\$dac_outputs\s*$",
@@ -201,21 +202,27 @@ def read_budget(sdc_path, limits_path):
     load = re.findall(r"^\s*set_load\s+([\d.]+)\s+\[all_outputs\]", sdc, re.M)
     if len(load) != 1:
         raise Unreadable(f"{sdc_path}: {len(load)} set_load lines on all_outputs, one expected")
-    period = re.findall(rf"^\s*create_clock\s+-name\s+{clock}\s+-period\s+([\d.]+)", sdc, re.M)
-    if len(period) != 1:
-        raise Unreadable(f"{sdc_path}: no single period for {clock}")
 
-    with open(limits_path, "rb") as channel:
-        limits = tomllib.load(channel)
-    budgets = [port for port in limits.get("timing", {}).get("port", [])
-               if any(name.startswith("dac") for name in port.get("name", []))]
-    if len(budgets) != 1 or "output_ns" not in budgets[0]:
-        raise Unreadable(f"{limits_path}: one DAC port budget with output_ns expected")
-    low, high = budgets[0]["output_ns"]
-    if abs(high - delay_max) > 1e-9 or abs(low - delay_min) > 1e-9:
-        raise Unreadable(f"{limits_path}: DAC budget {low} to {high} ns, but the constraints give "
-                         f"{delay_min} to {delay_max} ns")
-    return {"clock": clock, "period": float(period[0]) / 1000, "max": delay_max, "min": delay_min,
+    # Each speed grade: the period from its design file, and its limits'
+    # DAC budget, which must be the constraints'
+    periods = []
+    for name, design_path, limits_path in grades:
+        with open(design_path) as channel:
+            clocks = json.load(channel).get("clocks", [])
+        if not clocks or clocks[0].get("port") != clock or not isinstance(clocks[0].get("period_ns"), (int, float)):
+            raise Unreadable(f"{design_path}: the first clock is not {clock} with a period")
+        with open(limits_path, "rb") as channel:
+            limits = tomllib.load(channel)
+        budgets = [port for port in limits.get("timing", {}).get("port", [])
+                   if any(name.startswith("dac") for name in port.get("name", []))]
+        if len(budgets) != 1 or "output_ns" not in budgets[0]:
+            raise Unreadable(f"{limits_path}: one DAC port budget with output_ns expected")
+        low, high = budgets[0]["output_ns"]
+        if abs(high - delay_max) > 1e-9 or abs(low - delay_min) > 1e-9:
+            raise Unreadable(f"{limits_path}: DAC budget {low} to {high} ns, but the constraints give "
+                             f"{delay_min} to {delay_max} ns")
+        periods.append((name, float(clocks[0]["period_ns"])))
+    return {"clock": clock, "periods": periods, "max": delay_max, "min": delay_min,
             "load": float(load[0]),
             "modes": budgets[0].get("modes", [])}
 
@@ -226,11 +233,11 @@ def edge_of(layer):
     return {"M4": "vertical", "M5": "horizontal"}.get(layer)
 
 
-def build(top_def, tile_lef, sdc, limits):
+def build(top_def, tile_lef, sdc, grades):
     units, tiles, ports, nets = read_top(top_def)
     width, height, tile_pins = read_tile(tile_lef, units)
     notch_x, notch_y = width / 2, height / 2
-    budget = read_budget(sdc, limits)
+    budget = read_budget(sdc, grades)
 
     missing_tiles = [lane for lane in LANES if lane not in tiles]
     if missing_tiles:
@@ -344,13 +351,14 @@ def write(out, units, size, budget, lanes, beyond_all, top_def, tile_lef):
     lines += wrap(" ".join(summary)) + [""]
 
     modes = ", ".join(budget["modes"]) or "every mode"
-    settled = budget["period"] - budget["max"]
+    periods = ", ".join(f"{period:g} ns ({name})" for name, period in budget["periods"])
+    settled = ", ".join(f"{period - budget['max']:.3g} ns ({name})" for name, period in budget["periods"])
     timing = [
-        ("Sampling clock", f"``{budget['clock']}`` rising, the edge after the launching one, "
-                           f"{budget['period']:g} ns period"),
+        ("Sampling clock", f"``{budget['clock']}`` rising, the edge after the launching one"),
+        ("Period", periods),
         ("Reference", "the clock's mean arrival at the tile's registers"),
-        ("Output delay, maximum", f"{budget['max']:g} ns, so each pin settles {settled:g} ns after the "
-                                  "launching edge"),
+        ("Output delay, maximum", f"{budget['max']:g} ns in every speed grade"),
+        ("Settling time", f"after the launching edge, {settled}"),
         ("Output delay, minimum", f"{budget['min']:g} ns, so each pin holds until the sampling edge"),
         ("Valid window", f"{budget['max']:g} ns before the sampling edge to {budget['min']:g} ns after it"),
         ("Load", f"{budget['load']:g} fF on every pin"),
@@ -408,13 +416,21 @@ def main():
     parser.add_argument("--def", dest="top_def", default="build/ppg_top/final.def")
     parser.add_argument("--lef", default="build/ppg_tile/ppg_tile.lef")
     parser.add_argument("--sdc", default="constraints/ppg_tile.sdc")
-    parser.add_argument("--limits", default="signoff/ppg_tile.limits.toml")
+    parser.add_argument("--grade", action="append", metavar="NAME=DESIGN,LIMITS",
+                        help="a speed grade's name, design file and limits, once for each grade")
     parser.add_argument("--out", default="doc/dac_pins.rst")
     arguments = parser.parse_args()
+    grades = []
+    for grade in arguments.grade or ["1.0 GHz=designs/ppg_tile.json,signoff/ppg_tile.limits.toml"]:
+        name, _, files = grade.partition("=")
+        design, _, limits = files.partition(",")
+        if not (name and design and limits):
+            print(f"DAC PIN TABLE FAIL: --grade {grade} is not NAME=DESIGN,LIMITS")
+            return 1
+        grades.append((name, design, limits))
     try:
-        units, size, budget, lanes, beyond_all = build(arguments.top_def, arguments.lef, arguments.sdc,
-                                                       arguments.limits)
-    except (OSError, Unreadable, tomllib.TOMLDecodeError) as error:
+        units, size, budget, lanes, beyond_all = build(arguments.top_def, arguments.lef, arguments.sdc, grades)
+    except (OSError, Unreadable, tomllib.TOMLDecodeError, json.JSONDecodeError) as error:
         print(f"DAC PIN TABLE FAIL: {error}")
         return 1
     write(arguments.out, units, size, budget, lanes, beyond_all, arguments.top_def, arguments.lef)

@@ -37,6 +37,16 @@ set sites [expr {40 + 10 * $rows}]
 puts [format "L sized: cells %.0f um2, scan twins %.0f um2, with %.0f%% for tree and repair %.0f um2,\
     at %.0f%% an L of %.0f um2, so %d rows" \
     $cell_area $scan_area [expr {100 * $allowance}] $final_area [expr {100 * $utilization}] $l_area $rows]
+
+# A faster speed grade keeps this L, the 1.0 GHz grade's of release 1.1, so
+# that a chip takes either grade in the same place. Its synthesis upsizes,
+# and sized from its own netlist the L would grow.
+set grade_rows 232
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    puts "speed grade $::env(GRADE): the 1.0 GHz grade's $grade_rows rows, where this netlist asks for $rows"
+    set rows $grade_rows
+    set sites [expr {40 + 10 * $rows}]
+}
 initialize_floorplan -rows $rows -sites $sites -core_space $margin -site $kit_site
 source $kit_tracks_script
 

@@ -9,14 +9,14 @@ proc read_top_corners {} {
         read_lef $lef
     }
     read_lef $kit_sram_lef
-    read_lef $::out/../ppg_tile/ppg_tile.lef
+    read_lef $::tile_dir/ppg_tile.lef
     define_corners slow fast
     foreach {corner library} {slow SS fast FF} {
         foreach lib $kit_libs($library) {
             read_liberty -corner $corner $lib
         }
         read_liberty -corner $corner $kit_sram_lib
-        read_liberty -corner $corner $::out/../ppg_tile/ppg_tile_$library.lib
+        read_liberty -corner $corner $::tile_dir/ppg_tile_$library.lib
     }
 }
 

@@ -1,0 +1,93 @@
+# The 1.1 GHz speed grade of the top, with the tile of the same grade. Its
+# modes name the grade, whose design file gives the constraints their period.
+include = ["signoff/ppg_top_1100.limits.toml", "signoff/ppg_top.bumps.toml"]
+design = "designs/ppg_top_1100.json"
+
+[files]
+synth = "build/ppg_top_1100/synth.v"
+def = "build/ppg_top_1100/final.def"
+gds = "build/ppg_top_1100/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ppg_top.sdc"]
+vars = { GRADE = "1100" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ppg_top.sdc"]
+vars = { GRADE = "1100" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ppg_top.sdc"]
+vars = { GRADE = "1100" }
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.v"]
+
+[[macro]]
+name = "ppg_tile"
+lef = "build/ppg_tile_1100/ppg_tile.lef"
+gds = "build/ppg_tile_1100/final.gds"
+lib = { slow = "build/ppg_tile_1100/ppg_tile_SS.lib", typical = "build/ppg_tile_1100/ppg_tile_TT.lib", fast = "build/ppg_tile_1100/ppg_tile_FF.lib" }
+
+# DAC PORTS
+# Each DAC port meets only its tile's pin, by a short wire to the
+# serializer's landing pin in the notch.
+[[timing.analog_port]]
+name = ["dac*_data*", "dac*_marker*"]
+reason = "the DAC ports are the serializer's landing pins, joined only to the tile's DAC pins; the tile drives each from an output buffer of its own, and that buffer and the 0.4 ns budget are signed off at ppg_tile, while flat timing across both levels holds the budget at the top's ports"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0, "u_lockup*/u_latch/D" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan; the chain entry latches take scan_in in the RTL and the end of the top's segment once stitched, and feed only scan inputs"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["u_lockup*.u_latch"]
+reason = "a lockup latch ends the top's segment of each scan chain, transparent while the chain's shift phase is low"
+
+# CLOCK-DOMAIN CROSSINGS
+# Crossings inside the tiles are judged by the tile's own sign-off.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_regs.u_hold.request", "u_top_regs.u_hold.acknowledge", "u_top_regs.u_hold.core_loaded", "u_top_regs.u_snapshot.acknowledge", "u_top_regs.u_snapshot.answer"]
+reason = "request, acknowledge, reload and snapshot toggles, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_regs.held_*"]
+to = ["u_top_regs.u_hold.core_copy"]
+reason = "held copies stay unchanged until the acknowledge returns; the core loads them on the edge of the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_regs.command_start", "u_top_regs.command_stop", "u_top_regs.command_load", "u_top_regs.held_load_lane", "u_top_regs.held_load_address", "u_top_regs.load_data_low", "u_top_regs.load_data_high"]
+to = ["u_top_regs.start_pulse", "u_top_regs.stop_pulse", "u_top_regs.load_command", "u_top_regs.load_lane", "u_top_regs.load_address", "u_top_regs.load_data"]
+reason = "the one-shot commands and the SRAM load's lane, address and data are held on the ring side until the acknowledge returns; the core takes them on the edge of the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_regs.u_snapshot.snapshot"]
+to = ["u_top_regs.u_snapshot.status_ring"]
+reason = "the core holds the status snapshot until the ring side has copied it on the edge of the synchronized answer toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_master.host_out_data", "u_ring_master.host_in_ready", "u_top_regs.u_port.ring_out_data"]
+to = ["u_lockup*.u_latch"]
+reason = "scan path only: the lockup latch passes shift data from the last ring register of the top's segment, and its output reaches only scan inputs, which scan_en holds deselected outside shift"
+
+# POWER
+# The workload's steady state, after the configuration over the ring
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
