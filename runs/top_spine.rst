@@ -82,7 +82,7 @@ Both levels at 1.25 x power,   1.765% / 1.782%            1.821% / 2.052%       
 functional VDD / VSS
 Both levels at 1.25 x power,   0.838% / 0.791%            0.837% / 0.904%            ``scripts/drop_budget.py``
 shift VDD / VSS
-SLVT, hold buffers (top)       9.6%, 0.65%                7.1%, 0.84%                ``make check-cells``
+SLVT, hold buffers (top)       9.6%, 0.99%                7.1%, 1.21%                ``make check-cells``
 ============================== ========================== ========================== =============================
 
 The drop rises at VSS because the spine's M8 and M9 mesh has a third less
