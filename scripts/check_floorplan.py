@@ -712,6 +712,27 @@ def check_chains(design, technology, chain_report):
                                 queue.append(following)
         return found
 
+    def ports_reached(net):
+        """Output ports that a net reaches directly or through buffers and inverters."""
+        found = []
+        seen = {net}
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            for instance, pin in pins_of_net.get(current, []):
+                if instance == "PIN":
+                    found.append(pin)
+                    continue
+                master = masters[instance]
+                if master.name.startswith(("BUF", "INV", "HB")) and master.pins[pin][0] == "INPUT":
+                    for out, (direction, _) in master.pins.items():
+                        if direction == "OUTPUT" and (instance, out) in net_of_pin:
+                            following = net_of_pin[instance, out]
+                            if following not in seen:
+                                seen.add(following)
+                                queue.append(following)
+        return found
+
     drivers = {}
     for net, connections in design.nets.items():
         for instance, pin in connections:
@@ -790,8 +811,9 @@ def check_chains(design, technology, chain_report):
         if end is None:
             continue
         lengths[chain] = len(order)
+        # Placement may buffer the latch's output to the port
         out_net = net_of_pin.get((end, "Q"))
-        if out_net is None or ("PIN", f"scan_out[{chain}]") not in pins_of_net.get(out_net, []):
+        if out_net is None or f"scan_out[{chain}]" not in ports_reached(out_net):
             fail("chains", f"chain {chain} ends at latch {end}, which does not drive scan_out[{chain}]")
         wrong = [(instance, sorted(clock_phases(instance))) for instance in order + [end]
                  if clock_phases(instance) != {phase}]

@@ -84,6 +84,14 @@ $(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec: $(TOP)/chains.txt $(TILE)/chains.t
 # and 4 to 7 must be corrupt.
 # The top holds the routed tile, so its runs take the tile's final netlist.
 SCAN_BENCH := tb/scan/ppg_scan_driver.sv
+
+# The top's chains after a capture with ring_clk running: 6 and 7 failed, 2
+# and 3 passed, all eight read
+TOP_RING_RUNNING_CHAINS = awk '/^chain [0-9]+ phase/ { seen++; chain = $$2; passed = ($$0 ~ /: PASS /); \
+    if ((chain == 2 || chain == 3) && !passed) wrong = wrong " " chain; \
+    if ((chain == 6 || chain == 7) && passed) wrong = wrong " " chain } \
+    END { if (seen != 8 || wrong != "") { printf "CHECK FAIL: ring_running: chains%s against their clock groups, %d of 8 read\n", wrong, seen; exit 1 } \
+    print "scan: ring_running broke chains 6 and 7 and left 2 and 3 whole" }' 
 SCAN_TILE_NETLIST := $(CHECKS)/ppg_tile/final.v
 
 # $(call scan_files,LIST,FILES): a file list for the simulator
@@ -119,12 +127,16 @@ check-scan-top: $(CELL_MODELS) $(SCAN_TILE_NETLIST) $(CHECKS)/ppg_top/$(CHECK_ST
 	    $(call check_sim,$(CHECKS)/ppg_top/scan.f,ppg_scan_top_tb) \
 	    +chains=$(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec +unparked
 	@echo "scan: ppg_top netlist at $(CHECK_STAGE), scan_en lowered with ring_clk running"
-	@# The chains that break are those with ring_clk registers: 6 and 7 in
-	@# every tile, and those that the top's stitching by location gives the
-	@# register node's and ring master's registers (4 and 5 in this layout)
-	@$(CHECK_RUN) --expect "failed chains: 4 5 6 7" $(CHECKS)/ppg_top/scan_$(CHECK_STAGE)_ring_running.log \
+	@# Chains 6 and 7 hold every tile's ring node and must break. Chains 0, 1,
+	@# 4 and 5 hold the ring master, the register node's core side that takes
+	@# what the ring side holds, or top registers that stitching by location
+	@# put beside them, and break where the extra edges change a bit, which
+	@# depends on the layout and the data. Chains 2 and 3 hold no ring_clk
+	@# register and none that reads one, so they must pass.
+	@$(CHECK_RUN) --expect "failed chains:" $(CHECKS)/ppg_top/scan_$(CHECK_STAGE)_ring_running.log \
 	    $(CHECK_TIMEOUT) $(call check_sim,$(CHECKS)/ppg_top/scan.f,ppg_scan_top_tb) \
 	    +chains=$(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec +ring_running
+	@$(TOP_RING_RUNNING_CHAINS) $(CHECKS)/ppg_top/scan_$(CHECK_STAGE)_ring_running.log
 
 # FOUR-STATE RESET SIMULATION OF THE RTL
 XPROP_BENCH := tb/xprop/ppg_xprop_host.sv tb/xprop/ppg_xprop_watch.sv
