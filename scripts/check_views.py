@@ -332,15 +332,16 @@ def check_timing(arguments):
 
 # SIGN-OFF RUN
 # Parasitics and constraints as read follow only from the layouts, the
-# block views and the constraints, so a run serves while those of its inputs
-# have the same sums as when it ran.
+# block views, the constraints and the design file that gives them their
+# period, so a run serves while those of its inputs have the same sums as
+# when it ran.
 def check_signoff(arguments):
     report = Report(arguments.report)
     try:
         inputs = json.load(open(arguments.report))["inputs"]
     except (OSError, ValueError, KeyError) as error:
         report.stop(f"no inputs read: {error}")
-    inputs = {path: value for path, value in inputs.items() if path.startswith(("build/", "constraints/"))}
+    inputs = {path: value for path, value in inputs.items() if path.startswith(("build/", "constraints/", "designs/"))}
     report.check(inputs, "no layout among the inputs")
     for path, recorded in sorted(inputs.items()):
         try:
