@@ -85,13 +85,23 @@ $(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec: $(TOP)/chains.txt $(TILE)/chains.t
 # The top holds the routed tile, so its runs take the tile's final netlist.
 SCAN_BENCH := tb/scan/ppg_scan_driver.sv
 
-# The top's chains after a capture with ring_clk running: 6 and 7 failed, 2
-# and 3 passed, all eight read
-TOP_RING_RUNNING_CHAINS = awk '/^chain [0-9]+ phase/ { seen++; chain = $$2; passed = ($$0 ~ /: PASS /); \
-    if ((chain == 2 || chain == 3) && !passed) wrong = wrong " " chain; \
-    if ((chain == 6 || chain == 7) && passed) wrong = wrong " " chain } \
-    END { if (seen != 8 || wrong != "") { printf "CHECK FAIL: ring_running: chains%s against their clock groups, %d of 8 read\n", wrong, seen; exit 1 } \
-    print "scan: ring_running broke chains 6 and 7 and left 2 and 3 whole" }' 
+# A capture after scan_en fell with ring_clk running gives the ring_clk
+# registers one extra edge. A bit breaks only where that edge changes it,
+# which depends on the data, so the case runs from several seeds: chains 6
+# and 7, which hold every tile's ring node, must break in one run at least,
+# and the chains named WHOLE in none.
+SCAN_RING_SEEDS := 1 2 3 4
+
+# $(call ring_running_runs,LEVEL,FILE_LIST,CHAINS,WHOLE)
+define ring_running_runs
+	@for seed in $(SCAN_RING_SEEDS); do \
+	    $(CHECK_RUN) $(CHECKS)/$(1)/scan_$(CHECK_STAGE)_ring_running_$$seed.log $(CHECK_TIMEOUT) \
+	        $(call check_sim,$(2),ppg_scan_$(subst ppg_,,$(1))_tb) +chains=$(3) +ring_running +seed=$$seed \
+	        > /dev/null; \
+	done; true
+	@awk -v whole="$(4)" -v broken="6 7" -f scripts/scan_seeds.awk \
+	    $(foreach seed,$(SCAN_RING_SEEDS),$(CHECKS)/$(1)/scan_$(CHECK_STAGE)_ring_running_$(seed).log)
+endef
 SCAN_TILE_NETLIST := $(CHECKS)/ppg_tile/final.v
 
 # $(call scan_files,LIST,FILES): a file list for the simulator
@@ -111,9 +121,8 @@ check-scan-tile: $(CELL_MODELS) $(CHECKS)/ppg_tile/$(CHECK_STAGE).v $(CHECKS)/pp
 	@echo "scan: ppg_tile netlist at $(CHECK_STAGE), scan_en changed with the clocks running"
 	@$(CHECK_RUN) --expect "failed chains: 2 3 4 5" $(CHECKS)/ppg_tile/scan_$(CHECK_STAGE)_unparked.log $(CHECK_TIMEOUT) \
 	    $(call check_sim,$(CHECKS)/ppg_tile/scan.f,ppg_scan_tile_tb) +chains=$(CHECKS)/ppg_tile/chains.spec +unparked
-	@echo "scan: ppg_tile netlist at $(CHECK_STAGE), scan_en lowered with ring_clk running"
-	@$(CHECK_RUN) --expect "failed chains: 6 7" $(CHECKS)/ppg_tile/scan_$(CHECK_STAGE)_ring_running.log $(CHECK_TIMEOUT) \
-	    $(call check_sim,$(CHECKS)/ppg_tile/scan.f,ppg_scan_tile_tb) +chains=$(CHECKS)/ppg_tile/chains.spec +ring_running
+	@echo "scan: ppg_tile netlist at $(CHECK_STAGE), scan_en lowered with ring_clk running, seeds $(SCAN_RING_SEEDS)"
+	$(call ring_running_runs,ppg_tile,$(CHECKS)/ppg_tile/scan.f,$(CHECKS)/ppg_tile/chains.spec,0 1 2 3 4 5)
 
 check-scan-top: $(CELL_MODELS) $(SCAN_TILE_NETLIST) $(CHECKS)/ppg_top/$(CHECK_STAGE).v \
         $(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec $(SCAN_BENCH) tb/scan/ppg_scan_top_tb.sv
@@ -126,17 +135,12 @@ check-scan-top: $(CELL_MODELS) $(SCAN_TILE_NETLIST) $(CHECKS)/ppg_top/$(CHECK_ST
 	@$(CHECK_RUN) --expect "failed chains: 2 3 4 5" $(CHECKS)/ppg_top/scan_$(CHECK_STAGE)_unparked.log $(CHECK_TIMEOUT) \
 	    $(call check_sim,$(CHECKS)/ppg_top/scan.f,ppg_scan_top_tb) \
 	    +chains=$(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec +unparked
-	@echo "scan: ppg_top netlist at $(CHECK_STAGE), scan_en lowered with ring_clk running"
-	@# Chains 6 and 7 hold every tile's ring node and must break. Chains 0, 1,
-	@# 4 and 5 hold the ring master, the register node's core side that takes
-	@# what the ring side holds, or top registers that stitching by location
-	@# put beside them, and break where the extra edges change a bit, which
-	@# depends on the layout and the data. Chains 2 and 3 hold no ring_clk
-	@# register and none that reads one, so they must pass.
-	@$(CHECK_RUN) --expect "failed chains:" $(CHECKS)/ppg_top/scan_$(CHECK_STAGE)_ring_running.log \
-	    $(CHECK_TIMEOUT) $(call check_sim,$(CHECKS)/ppg_top/scan.f,ppg_scan_top_tb) \
-	    +chains=$(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec +ring_running
-	@$(TOP_RING_RUNNING_CHAINS) $(CHECKS)/ppg_top/scan_$(CHECK_STAGE)_ring_running.log
+	@echo "scan: ppg_top netlist at $(CHECK_STAGE), scan_en lowered with ring_clk running, seeds $(SCAN_RING_SEEDS)"
+	@# Chains 0, 1, 4 and 5 hold the ring master, the register node's core
+	@# side that takes what the ring side holds, or top registers that
+	@# stitching by location put beside them, and may break or not. Chains 2
+	@# and 3 hold no ring_clk register and none that reads one.
+	$(call ring_running_runs,ppg_top,$(CHECKS)/ppg_top/scan.f,$(CHECKS)/ppg_top/chains_$(CHECK_STAGE).spec,2 3)
 
 # FOUR-STATE RESET SIMULATION OF THE RTL
 XPROP_BENCH := tb/xprop/ppg_xprop_host.sv tb/xprop/ppg_xprop_watch.sv
