@@ -8,6 +8,9 @@ jitter, and sends eight 8-bit samples per core cycle to the lane's DAC
 serializer. The top (``ppg_top``) holds one pattern SRAM and one sequencer per
 lane, the register ring master, and the reset, start and scan distribution.
 The process is ASAP7 and the core clock is 1.0 GHz at SS, 0.63 V, 100 C.
+A 1.1 GHz speed grade of the same design, with the same RTL, outlines, pins
+and bumps, runs the core clock at 0.908 ns (at most 0.909 ns) and so gives
+8.8 GS/s per lane at up to 4.4 GBd.
 
 This document is the specification. Ports and registers are in the interface
 specification (Hornell-PPG interface specification). Figures marked as
@@ -35,7 +38,8 @@ Clocks, resets and modes
 =================== ========== ========= ========================================
 Clock               Period     Modes     Notes
 =================== ========== ========= ========================================
-``clk``             1.000 ns   all       core clock
+``clk``             1.000 ns   all       core clock; 0.908 ns in the 1.1 GHz
+                                         speed grade
 ``ring_clk``        10.0 ns    all       asynchronous to ``clk``
 ``scan_clk0..3``    10.0 ns    shift     rising edges at 0, 2.5, 5.0 and 7.5 ns
 =================== ========== ========= ========================================
@@ -44,7 +48,7 @@ Clock               Period     Modes     Notes
 Mode       ``scan_mode`` ``scan_en`` Clocks on the registers
 ========== ============= =========== =============================================
 func       0             0           ``clk`` and ``ring_clk``
-capture    1             0           ``clk`` and ``ring_clk``, capture at 1.0 GHz
+capture    1             0           ``clk`` and ``ring_clk``, capture at speed
 shift      1             1           each register on its chain's shift phase
 ========== ============= =========== =============================================
 
@@ -102,7 +106,7 @@ Timing accumulator
 ~~~~~~~~~~~~~~~~~~
 
 The STEP register ``step`` (U3.24, in UI per core cycle) is the symbol rate
-divided by 1 GHz, from 0.5 (0.625 at quintic) to 4.0. The effective step of
+divided by the core clock's frequency, from 0.5 (0.625 at quintic) to 4.0. The effective step of
 sample cycle ``k`` is ``s(k) = step - spread(k)``, where ``spread`` is the
 triangular down-spread below. The phase ``Phi`` (24 fraction bits) starts at 0
 and advances once per sample cycle::
@@ -477,17 +481,23 @@ Ports                                        Modes            Budget, in and out
 ``dac*``                                     func, capture    output delay 0.4 ns after the mean clock
                                                               arrival (serializer adjacent)
 ``host_*``, top resets, tester port          all              50% of the port's clock period
-tile ``sym_*``, ``rst_n``                    func, capture    0.5 ns each side of the edge
-tile ``ring_*``, ``ring_rst_n``              func, capture    7.5 ns each side
-tile ``scan_in``, ``scan_out``               shift            in 5.0 to 8.0 ns, out 3.0 ns
+tile ``sym_*``, ``rst_n``                    func, capture    50% of the ``clk`` period each side of the
+                                                              edge (0.5 ns at 1.0 GHz)
+tile ``ring_*``, ``ring_rst_n``              func, capture    75% of the ``ring_clk`` period each side
+                                                              (7.5 ns)
+tile ``scan_in``, ``scan_out``               func, capture    in 50% to 80% of the ``clk`` period, out
+                                                              10%
+tile ``scan_in``, ``scan_out``               shift            in 50% to 80% of the shift period, out 30%
 tile functional ports                        shift            1.25 ns against each of the four phases
 ============================================ ================ ===========================================
 
-The tile's budgets are derived from the hops across the top:
+The tile's budgets are derived from the hops across the top, as shares of
+the period of each port's clock, so that a speed grade keeps them. Only the
+DAC port's budget is absolute, since it belongs to the serializer.
 
 - The symbol port is register to register across the edge, with the
   sequencer's output register beside the tile's input register. Each side
-  takes half the 1.0 ns period, the top's half including its wire.
+  takes half the period, the top's half including its wire.
 - A ring hop runs from one tile's output register through the top's wires to
   the next tile's input register, up to a tile width away. Each tile keeps a
   quarter of the 10 ns period and the wire has the rest.

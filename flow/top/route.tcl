@@ -30,10 +30,20 @@ repair_timing -setup -setup_margin 5
 repair_hold_listed 15 $out/grt.hold_buffers.txt
 report_corners grt_repaired all $out/grt.timing.txt
 
+# A faster grade keeps 25 ps in shift mode. In the 1.1 GHz grade, repaired
+# to 15 ps, scan_in[3] into u_seq5/pattern_length[4] read +13.5 ps on the
+# final top at FF and +7.1 ps flat, where scan_clk1's mean arrival came
+# 6.5 ps earlier: flat stood 6.4 ps below the top alone and routing took
+# 1.5 ps. 25 ps leaves about 7 ps over the flat check's 10 ps should that
+# gap move with the new buffers. The 1.0 GHz grade keeps its 15 ps.
+set shift_hold_margin 15
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    set shift_hold_margin 25
+}
 set_mode shift
 read_top_mode shift
 estimate_parasitics -global_routing
-repair_hold_listed 15 $out/grt.shift_hold_buffers.txt
+repair_hold_listed $shift_hold_margin $out/grt.shift_hold_buffers.txt
 report_corners grt_repaired shift $out/grt.timing.txt
 
 detailed_placement
