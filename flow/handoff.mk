@@ -111,7 +111,7 @@ check-views: $(HANDOFF_VIEWS) scripts/check_views.py scripts/check_views.tcl
 	@status=0; \
 	for design in $(HANDOFF_DESIGNS); do \
 	    echo "views: abstract of $$design against its layout"; \
-	    $(call views_abstract,$(HANDOFF)/lef/$$design.lef,$$design,$(VIEWS_CHECK)/abstract_$$design.log) \
+	    $(call views_abstract,$(HANDOFF)/lef/$$design.lef,$${design},$(VIEWS_CHECK)/abstract_$$design.log) \
 	        || status=1; \
 	    grep -h '^views' $(VIEWS_CHECK)/abstract_$$design.log; \
 	done; \
