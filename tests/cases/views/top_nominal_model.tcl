@@ -11,6 +11,6 @@ read_db $out/final.odb
 set ::clock_tree_built 1
 set ports_without_drivers 1
 read_top_mode all
-read_spef build/ppg_top/signoff/SS.spef
+read_spef $out/signoff/SS.spef
 unset_timing_derate
 write_timing_model -library_name ppg_top_SS -cell_name ppg_top $::env(VIEW)
