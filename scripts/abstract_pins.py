@@ -11,12 +11,7 @@ cleanly. Drawn shapes everywhere make the abstract 50 times larger, and the
 sign-off routing check of the top then runs out of time. Inside the band,
 the drawn abstract lists the pin net's own wires under each pin as
 obstructions too; they are metal of the pin's net, which the pin already
-shows, and are dropped. Outside the band, a merged obstruction on a pin's
-layer that abuts the pin's inner end within the pin's width is likewise the
-pin net's own wire leaving the pin (shapes of other nets keep their spacing
-from it); kept, it would stand as an obstruction at the end of the top's
-landing wire, against which sign-off's routing check counts an end-of-line
-keep-out fault, so it is dropped too.
+shows, and are dropped.
 """
 import re
 import sys
@@ -93,15 +88,6 @@ def clip(box, area):
     return (x1, y1, x2, y2) if x1 < x2 and y1 < y2 else None
 
 
-def stub_of(box, pin):
-    """Whether box abuts the pin end-on and lies within the pin's width."""
-    x1, y1, x2, y2 = box
-    p1, q1, p2, q2 = pin
-    within_x = p1 <= x1 and x2 <= p2
-    within_y = q1 <= y1 and y2 <= q2
-    return (within_x and (y1 == q2 or y2 == q1)) or (within_y and (x1 == p2 or x2 == p1))
-
-
 def main(merged_path, drawn_path, out_path):
     lines, size, pins, merged, obs_start, obs_end = read(merged_path)
     _, drawn_size, _, drawn, _, _ = read(drawn_path)
@@ -114,11 +100,7 @@ def main(merged_path, drawn_path, out_path):
     level = (width / 2, height / 2 - BAND, width, height / 2)
 
     shapes = []
-    stubs = 0
     for layer, box in merged:
-        if any(pin_layer == layer and stub_of(box, pin) for pin_layer, pin in pins):
-            stubs += 1
-            continue
         for piece in minus(box, upright):
             shapes.extend((layer, rest) for rest in minus(piece, level))
     kept_drawn = dropped = 0
@@ -146,8 +128,8 @@ def main(merged_path, drawn_path, out_path):
     body.append(lines[obs_end])
     with open(out_path, "w") as channel:
         channel.writelines(lines[:obs_start] + body + lines[obs_end + 1:])
-    print(f"abstract: {len(merged) - stubs} merged obstructions outside the DAC pin bands, {stubs} pin wires "
-          f"dropped there, {kept_drawn} drawn shapes inside them, {dropped} pin wires dropped")
+    print(f"abstract: {len(merged)} merged obstructions outside the DAC pin bands, {kept_drawn} drawn shapes "
+          f"inside them, {dropped} pin wires dropped")
     return 0
 
 
