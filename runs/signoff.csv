@@ -19,6 +19,26 @@ ppg_tile,setup_slack_ns,0.034831
 ppg_tile,synth_cells,21430
 ppg_tile,timed_endpoints,28083
 ppg_tile,wire_length_um,97407.7
+ppg_tile_1100,bench_dac_samples_per_cycle,8
+ppg_tile_1100,bench_lane_latency_spread_cycles,0
+ppg_tile_1100,bench_read_to_dac_cycles,20
+ppg_tile_1100,bench_shift_from_ns,161.8
+ppg_tile_1100,bench_shift_to_ns,82079.3
+ppg_tile_1100,bench_workload_from_ns,6451.8
+ppg_tile_1100,bench_workload_to_ns,9175.8
+ppg_tile_1100,cell_area_um2,3604.18
+ppg_tile_1100,core_area_um2,7982.84
+ppg_tile_1100,die_area_um2,8398.08
+ppg_tile_1100,excepted_endpoints,1108
+ppg_tile_1100,exceptions,13
+ppg_tile_1100,hold_slack_ns,0.011873
+ppg_tile_1100,max_delays_ns,0.908
+ppg_tile_1100,period_ns,0.908
+ppg_tile_1100,power_mw,14.8745
+ppg_tile_1100,setup_slack_ns,0.018562
+ppg_tile_1100,synth_cells,21710
+ppg_tile_1100,timed_endpoints,28083
+ppg_tile_1100,wire_length_um,99364.2
 ppg_top,bench_dac_samples_per_cycle,8
 ppg_top,bench_lane_latency_spread_cycles,0
 ppg_top,bench_read_to_dac_cycles,20
@@ -39,3 +59,23 @@ ppg_top,setup_slack_ns,0.087207
 ppg_top,synth_cells,11959
 ppg_top,timed_endpoints,22403
 ppg_top,wire_length_um,196143
+ppg_top_1100,bench_dac_samples_per_cycle,8
+ppg_top_1100,bench_lane_latency_spread_cycles,0
+ppg_top_1100,bench_read_to_dac_cycles,20
+ppg_top_1100,bench_shift_from_ns,161.8
+ppg_top_1100,bench_shift_to_ns,82079.3
+ppg_top_1100,bench_workload_from_ns,6451.8
+ppg_top_1100,bench_workload_to_ns,9175.8
+ppg_top_1100,cell_area_um2,2607.12
+ppg_top_1100,core_area_um2,26884.4
+ppg_top_1100,die_area_um2,101498
+ppg_top_1100,excepted_endpoints,1420
+ppg_top_1100,exceptions,15
+ppg_top_1100,hold_slack_ns,0.018411
+ppg_top_1100,max_delays_ns,0.908
+ppg_top_1100,period_ns,0.908
+ppg_top_1100,power_mw,176.683
+ppg_top_1100,setup_slack_ns,0.05466
+ppg_top_1100,synth_cells,11868
+ppg_top_1100,timed_endpoints,22403
+ppg_top_1100,wire_length_um,196347
