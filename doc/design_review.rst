@@ -6,7 +6,9 @@ again in a second reading. Each finding below has a failing case worked through
 the plan, the fix that the specification now carries, and the testbench run or
 script that covers it. A row stays open until its run exists and passes; the
 status column gives the state at the commit named in the README. A row
-is closed when its run exists and passes there.
+is closed when its run exists and passes there. Rows R16 to R20 are the
+findings on the plan of the 1.1 GHz speed grade, read against the
+requirements, both grades' locked limits and release 1.1's reports.
 
 === ============================================ ======== ============================================ ======================================== ======================
 ID  Failing case                                 Severity Fix                                          Covered by                               Status
@@ -94,4 +96,43 @@ R15 The top's spine is sized by staggered SRAM   medium   Each column's SRAMs st
     7.8% filled by the top's cells, a die of              (164 rows) and a band of 8 rows along each   filled), which fails on its bad input;   filled, no overflow
     115,892.5 um2                                         tile row: 180 rows                           global route with no overflow; the       (release 1.1, commit
                                                                                                        release runs                             f085bc4)
+R16 The tile floorplan sizes the L from          high     The grade takes release 1.1's 232 rows       ``make GRADE=1100 check-dropin`` on the  closed: no moved,
+    synthesis: a faster grade's synthesis                 instead of deriving them, leaving about 2%   grade's hand-off abstracts and bumps     added or missing pin
+    upsizes, and over 1.55% growth gives 234              of the L's area for closure; closure uses Vt against release 1.1's tables, which      or bump (125 tile
+    rows, 130.68 x 65.34 um, moving the pins,             and skew before size                         fails on a pin moved one track; the      pins, 577 top pins, 44
+    the notch and the top's die                                                                        die-area goals of both levels in the     bumps); dies 8,398.1
+                                                                                                       grade's sign-off                         and 101,497.6 um2
+                                                                                                                                                (release 1.2, runs
+                                                                                                                                                ppg_tile_1100 and
+                                                                                                                                                ppg_top_1100)
+R17 The tile's port budgets were fixed in ns:    high     Every ``clk`` budget at the tile's edge is a the grade tile's sign-off slack and port closed: tile setup
+    ``scan_in`` at 0.8 ns is 80% of 1 ns, and             share of the period, read from the grade's   checks, with its constraints read at the +18.6 ps, hold +11.9
+    kept at 0.909 ns ``scan_in[7]`` into                  design file; only the DAC budget stays at    grade's period; own timing of the path   ps (ppg_tile_1100);
+    ``u_ring_node/u_snapshot/snapshot[4]`` goes           0.4 ns; the DAC pin table gives each grade's on the final tile                        scan_in[7] has 726.4
+    from +59.4 ps to about -31.6 ps                       period and settling time                                                              ps and +30.9 ps into
+                                                                                                                                                its chain's first
+                                                                                                                                                register
+R18 A worklist of the accumulator alone leaves   high     The worklist is every setup endpoint,        ``make GRADE=1100 tile-worklist`` after  closed: no endpoint
+    about 130 of the 156 endpoints that have              grouped by unit, and each attempt is judged  placement, tree, global route and        under 0 ps at any
+    less than 91 ps at 1.0 GHz                            against all of it at every stage             routing; the same target at 91 ps on the stage; under 25 ps: 16
+                                                                                                       1.0 GHz tile                             placed, 2 after the
+                                                                                                                                                tree, 23 at global
+                                                                                                                                                route, 8 routed
+R19 An RTL change for the grade would contradict medium   An RTL change makes release 1.2 of both      ``make handoff`` of the 1.0 GHz grade at closed: no RTL change;
+    the frozen records of the 1.0 GHz grade and           grades, signed off, recorded and issued      the release commit against release       at commit 6e28fb3 the
+    change its handed-off views unannounced               again; without one the 1.0 GHz grade is      1.1's, file by file                      final DEF, SPEF and
+                                                          rebuilt and compared byte for byte                                                    netlists of both
+                                                                                                                                                levels and 30 of the
+                                                                                                                                                38 views equal release
+                                                                                                                                                1.1's, the GDS and
+                                                                                                                                                SPEF views but for
+                                                                                                                                                time stamps
+R20 Sign-off takes the bench clock from the      medium   Each grade has its own design file, the one  the grade's power and ir checks in its   closed: power and ir
+    design file and holds the power workload's            place its period is written; constraints,    whole sign-off; ``make check-grades``,   pass at 0.908 ns (tile
+    clock to the constraints' period, so a grade          flow and scripts read it                     which fails where a grade's design file  14.87 mW; top 176.7
+    with only its constraints changed fails                                                            differs from the 1.0 GHz grade's beyond  mW, estimate); at
+    power at 0.909 ns                                                                                  the first clock's period                 0.909 ns the bench's 1
+                                                                                                                                                ps rounding failed
+                                                                                                                                                them, so the grade
+                                                                                                                                                runs at 0.908 ns
 === ============================================ ======== ============================================ ======================================== ======================

@@ -256,11 +256,93 @@ typical-only timing view. Everything that rests on it is an estimate:
 - Simulation uses a behavioural model. It holds no defined value in a word
   that was never loaded.
 
+Speed grades
+------------
+
+The block comes in two speed grades, with the same RTL and function, the
+same outlines, the same pins on the same layers and places, and the same
+bumps. A chip takes either grade without changing its floorplan, its
+serializer wiring or its package: the drop-in check (``make GRADE=1100
+check-dropin``) compares the 1.1 GHz grade's hand-off abstracts and bumps
+with the 1.0 GHz grade's and found no moved, added or missing pin or bump.
+Each grade's views have the same cell and library names, so a chip reads
+one grade's set: ``build/handoff`` for 1.0 GHz and ``build/handoff_1100``
+for 1.1 GHz. What differs:
+
+========================== ============================ ============================
+Item                       1.0 GHz                      1.1 GHz
+========================== ============================ ============================
+``clk`` period             1.000 ns                     0.908 ns
+Samples per lane           8 GS/s                       8.81 GS/s
+Symbol rate                up to 4.0 GBd                up to 4.4 GBd
+``ring_clk``, scan clocks  10 ns                        10 ns
+Tile ``sym_*``, ``rst_n``  0.5 ns each side             0.454 ns each side (50% of
+budget                                                  the period)
+Tile ``scan_in``, func and 0.5 to 0.8 ns in, 0.1 ns out 0.454 to 0.726 ns in,
+capture                                                 0.091 ns out
+DAC output delay,          0.4 ns, 0.6 ns               0.4 ns, 0.508 ns
+settling time
+Host ports                 half the ``ring_clk`` period half the ``ring_clk`` period
+``clk`` insertion and      352.5 to 496.1 ps, 141.9 ps  367.6 to 532.7 ps, 143.5 ps
+skew, flat, SS
+``clk`` insertion and      214.4 to 304.7 ps, 100.6 ps  226.1 to 322.9 ps, 102.4 ps
+skew, flat, FF
+``ring_clk`` insertion and 352.2 to 413.7 ps, 72.6 ps   361.0 to 426.0 ps, 79.3 ps
+skew, flat, SS
+Power, functional (TT)     tile 13.59 mW, top 161.2 mW  tile 14.87 mW, top 176.7 mW
+                           (est.)                       (est.)
+Power, shift (TT)          tile 2.13 mW, top 46.0 mW    tile 2.14 mW, top 48.5 mW
+                           (est.)                       (est.)
+Drop of both levels at     functional 1.821% VDD,       functional 1.971% VDD,
+1.25 x power               2.052% VSS; shift 0.837%,    2.273% VSS; shift 0.904%,
+                           0.904%                       0.974%
+SRAM power estimate        3 mW each                    3.3 mW each
+Models against flat        +0.03 ps optimistic, 1.22 ps +0.03 ps optimistic, 1.23 ps
+timing                     pessimistic, ``scan_en``     pessimistic, ``scan_en``
+                           45.03 ps                     0.01 ps
+========================== ============================ ============================
+
+The 1.0 GHz figures are release 1.1's (commit f085bc4); the 1.1 GHz ones
+come from release 1.2 (commit 6e28fb3): flat timing by
+``make GRADE=1100 check-flat``, power and drop by the sign-off runs
+``ppg_tile_1100``, ``ppg_top_1100`` and their shift twins, the models by
+``make GRADE=1100 check-views``. The symbol rate is STEP times the core
+clock's frequency, so the same STEP register values give 10% higher rates
+in the faster grade. The DAC pin table above gives both grades' period and
+settling time. ``scan_en``'s model reads 45 ps pessimistic in the 1.0 GHz
+grade because the model keeps the clock muxes' gating checks; in the
+1.1 GHz grade check-views found no such excess, and the cause of the
+difference was not traced.
+
 Sign-off status
 ---------------
 
 Release 1.1 (commit f085bc4) signs off the tile and not the top, as release
-1.0 (commit 3a402dd) did.
+1.0 (commit 3a402dd) did. Release 1.2 (commit 6e28fb3) keeps those runs for
+the 1.0 GHz grade, whose layouts and views it builds again unchanged, and
+signs off the 1.1 GHz grade's tile and not its top:
+
+==================== ============= ============================ ====================================
+Run                  Level         Verdict                      Open or failed
+==================== ============= ============================ ====================================
+ppg_tile_1100        ``ppg_tile``  SIGNOFF PASS at its release  none
+                                   run, 28 checks
+ppg_top_1100         ``ppg_top``   SIGNOFF OPEN, 27 checks      mutants; routing: 16 end-of-line
+                                   passed                       keep-out faults against the tile's
+                                                                abstract at ``scan_out[6]``
+ppg_top_1100_release ``ppg_top``   running at this commit
+ppg_tile_1100_shift  ``ppg_tile``  power and ir pass            partial run, shift workload only
+ppg_top_1100_shift   ``ppg_top``   power and ir pass            partial run, shift workload only
+==================== ============= ============================ ====================================
+
+The routing faults lie where the top's wire lands on each tile's
+``scan_out[6]`` pin: the tile's abstract shows the pin net's own wire,
+leaving the pin inward, as an obstruction, and sign-off's end-of-line
+keep-out past the wire's end reaches it. In the layout that metal belongs
+to the pin's net. A chip that routes to this pin with the grade's abstract
+will meet the same report until the abstract is mended.
+
+The tables below are release 1.1's, for the 1.0 GHz grade:
 
 =============== ============= ============================ ====================================
 Run             Level         Verdict                      Open or failed

@@ -148,6 +148,27 @@ that the first failure stops CI. Running the later steps beside the top's
 sign-off step would fit the aim by this run's times, but that order has not
 been built or run.
 
+At e9bc274 (the speed grade's scripts and checks, ci-floorplan with
+``make check-grades``), ``git clone /work/main`` and ``.ci/run`` with an
+empty ``HOME``, only ``PATH``, ``PDK_ROOT`` and ``PYTHON_EXE`` from the
+environment and no ``CI`` variable, beside the grade tile's whole sign-off
+with ``--record`` (7 threads):
+
+================= ======= ======
+Step              Result  Time
+================= ======= ======
+ci-signoff        pass    1,127 s
+ci-flow           pass       28 s
+ci-equiv          pass       14 s
+ci-early          pass      224 s
+ci-floorplan      pass        3 s
+check-selftest    pass        5 s
+================= ======= ======
+
+``6 passed, 0 failed`` in 1,401 s, 201 s over the aim. check-grades
+printed that each grade design file differs from the 1.0 GHz grade's in
+the first clock's period alone (0.908 ns).
+
 Not yet passing
 ---------------
 

@@ -40,7 +40,25 @@ ppg_tile, release 1.1       f085bc4 tile  GDS, SIGNOFF PASS   +34.8    0     +11
 ppg_top, release 1.1        f085bc4 top   GDS, SIGNOFF OPEN   +87.2    0     +15.1    0        0     2,544
 ppg_top_release, 1.1        f085bc4 top   GDS, SIGNOFF FAIL   +87.2    0     +15.1    0        0     2,544
 flat, release 1.1           f085bc4 both  GDS, flat timing    +25.7    0     +12.2    n/a      n/a   n/a
+lead_tile1000_slack         6d4da1a tile  GDS, slack checks   +34.8    0     +11.8    n/a      n/a   3,569
+ppg_tile_1100, try 1        6d4da1a tile  GDS, FAIL on record +18.6    0     +11.9    0        0     3,604
+ppg_tile_1100_record        6d4da1a tile  GDS, SIGNOFF PASS   +18.6    0     +11.9    0        0     3,604
+ppg_tile_1100, release 1.2  6d4da1a tile  GDS, SIGNOFF PASS   +18.6    0     +11.9    0        0     3,604
+flat, 1.1 GHz grade         6d4da1a both  GDS, flat timing    +14.6    0     +12.3    n/a      n/a   n/a
+ppg_top_1100, try 1         6d4da1a top   GDS, crossings fail n/a      n/a   n/a      0        n/a   2,607
+ppg_top_1100, try 2         76e3473 top   GDS, routing fails  n/a      n/a   n/a      0        16    2,607
+lead_top1000_lef            0475620 top   GDS, routing only   n/a      n/a   n/a      0        0     2,544
+ppg_top_1100, release 1.2   6e28fb3 top   GDS, SIGNOFF OPEN   +54.7    0     +18.4    0        16    2,607
+ppg_top_1100_release        6e28fb3 top   GDS, running        n/a      n/a   n/a      0        n/a   2,607
 =========================== ======= ===== =================== ======== ===== ======== ======== ===== =========
+
+The rows from lead_tile1000_slack on are release 1.2's: the 1.1 GHz grade
+(run record "Speed grade of 1.1 GHz") and the 1.0 GHz checks beside it.
+Tries 1 and 2 of the grade's top were stopped at their first failed check:
+crossings (a scan register that the configuration did not list) and
+routing (16 end-of-line faults against the tile's abstract, which stand
+open in the release run); their slack columns were not kept, since each
+run empties its folder.
 
 The tile's power on the functional workload, with the ring clock at 10 ns,
 was 9.77 mW at TT averaged over the whole run, with static drop 0.165% on VDD

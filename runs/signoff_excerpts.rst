@@ -5,7 +5,9 @@ The check lines and verdicts of the sign-off runs of release 1.1, made by
 ``make signoff RELEASE=1`` on a clean checkout of commit f085bc4, as the
 sign-off command printed them, with its notes left out and long lines cut at
 160 characters. Release 1.0's (commit 3a402dd) are in this record as commit
-4096366 left it, and earlier runs are in the run table.
+4096366 left it, and earlier runs are in the run table. Release 1.2's runs
+of the 1.1 GHz grade follow release 1.1's; the 1.0 GHz grade's runs of
+release 1.1 stand for release 1.2.
 
 Tile, release run ``ppg_tile`` (SIGNOFF PASS)
 ---------------------------------------------
@@ -171,3 +173,114 @@ Summary of make signoff RELEASE=1
 The run took 11,776 s (196 min 16 s). The top's two steps fail because its
 verdicts are OPEN and, at the release run, FAIL, both on the control-logic
 mutants alone, which the pending list carries.
+Release 1.2, 1.1 GHz grade
+--------------------------
+
+The check lines and verdicts of the 1.1 GHz grade's sign-off runs of release 1.2,
+cut in the same way: the tile's from commit 6d4da1a, the top's from commit
+6e28fb3, on the same build.
+
+Tile, release run ``ppg_tile_1100`` (SIGNOFF PASS)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_tile_1100 (block, asap7); logs in /var/cache/hornell-ppg/release12_build/signoff/ppg_tile_1100
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 25 s
+    PASS  size         2 of 2 items passed, 60 s
+    PASS  design       14 of 14 items passed, 62 s
+    PASS  structure    7 of 7 items passed, 62 s
+    PASS  grid         7 of 7 items passed, 123 s
+    PASS  equiv        5 of 5 items passed, 125 s
+    PASS  lvs          7 of 7 items passed, 186 s
+    PASS  crossings    7 of 7 items passed, 249 s
+    PASS  electrical   19 of 19 items passed, 1042 s
+    PASS  parasitics   3 of 3 items passed, 1043 s
+    PASS  corners      14 of 14 items passed, 1045 s
+    PASS  slack        45 of 45 items passed, 1046 s
+    PASS  rtl          6 of 6 items passed, 1243 s
+    PASS  routing      6 of 6 items passed, 1310 s
+    PASS  exceptions   3 of 3 items passed, 1684 s
+    PASS  constrained  26 of 26 items passed, 1685 s
+    PASS  clocks       30 of 30 items passed, 1685 s
+    PASS  sdc          34 of 34 items passed, 1685 s
+    PASS  coverage     3 of 3 items passed, 2153 s
+    PASS  drc          3 of 3 items passed, 2238 s
+    PASS  power        4 of 4 items passed, 2479 s
+    PASS  bench        20 of 20 items passed, 2499 s
+    PASS  gatesim      24 of 24 items passed, 2511 s
+    PASS  ir           2 of 2 items passed, 2554 s
+    PASS  mutants      2 of 2 items passed, 2645 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ppg_tile_1100: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Top, run ``ppg_top_1100`` (SIGNOFF OPEN)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_top_1100 (block, asap7); logs in /var/cache/hornell-ppg/release12_build/signoff/ppg_top_1100
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 37 s
+    PASS  size         2 of 2 items passed, 52 s
+    PASS  structure    7 of 7 items passed, 57 s
+    PASS  design       14 of 14 items passed, 65 s
+    PASS  lvs          7 of 7 items passed, 447 s
+    PASS  equiv        6 of 6 items passed, 900 s
+    PASS  grid         7 of 7 items passed, 945 s
+    PASS  power        4 of 4 items passed, 1159 s
+    PASS  crossings    9 of 9 items passed, 1196 s
+    PASS  rtl          6 of 6 items passed, 1263 s
+    PASS  parasitics   3 of 3 items passed, 1273 s
+    PASS  electrical   19 of 19 items passed, 1274 s
+    PASS  corners      14 of 14 items passed, 1274 s
+    PASS  slack        54 of 54 items passed, 1275 s
+    PASS  ir           2 of 2 items passed, 1318 s
+    PASS  coverage     3 of 3 items passed, 1448 s
+    PASS  bench        20 of 20 items passed, 1546 s
+    PASS  clocks       30 of 30 items passed, 1551 s
+    PASS  macros       11 of 11 items passed, 1552 s
+    PASS  exceptions   3 of 3 items passed, 1552 s
+    PASS  constrained  26 of 26 items passed, 1552 s
+    PASS  sdc          34 of 34 items passed, 1552 s
+    PASS  gatesim      24 of 24 items passed, 1929 s
+    OPEN  routing      5 of 6 items passed, 2392 s
+    OPEN  mutants      1 of 2 items passed, 3552 s
+    PASS  drc          3 of 3 items passed, 3729 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN ppg_top_1100 (not signed off): 27 passed; open: mutants, routing; not applicable: frozen, antenna, rebuilt, faults, record
+
+Tile, shift workload, run ``ppg_tile_1100_shift``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_tile_1100_shift (block, asap7); logs in /var/cache/hornell-ppg/release12_build/signoff/ppg_tile_1100_shift
+    PASS  power        8 of 8 items passed, 1099 s
+    PASS  ir           2 of 2 items passed, 1177 s
+    SIGNOFF PARTIAL ppg_tile_1100_shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings
+
+Top, shift workload, run ``ppg_top_1100_shift``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_top_1100_shift (block, asap7); logs in /var/cache/hornell-ppg/release12_build/signoff/ppg_top_1100_shift
+    PASS  power        8 of 8 items passed, 521 s
+    PASS  ir           2 of 2 items passed, 749 s
+    SIGNOFF PARTIAL ppg_top_1100_shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+
