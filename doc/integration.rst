@@ -330,7 +330,8 @@ ppg_tile_1100        ``ppg_tile``  SIGNOFF PASS at its release  none
 ppg_top_1100         ``ppg_top``   SIGNOFF OPEN, 27 checks      mutants; routing: 16 end-of-line
                                    passed                       keep-out faults against the tile's
                                                                 abstract at ``scan_out[6]``
-ppg_top_1100_release ``ppg_top``   running at this commit
+ppg_top_1100_release ``ppg_top``   SIGNOFF FAIL at its release  mutants; routing, as above
+                                   run, 28 checks passed
 ppg_tile_1100_shift  ``ppg_tile``  power and ir pass            partial run, shift workload only
 ppg_top_1100_shift   ``ppg_top``   power and ir pass            partial run, shift workload only
 ==================== ============= ============================ ====================================

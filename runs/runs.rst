@@ -49,7 +49,7 @@ ppg_top_1100, try 1         6d4da1a top   GDS, crossings fail n/a      n/a   n/a
 ppg_top_1100, try 2         76e3473 top   GDS, routing fails  n/a      n/a   n/a      0        16    2,607
 lead_top1000_lef            0475620 top   GDS, routing only   n/a      n/a   n/a      0        0     2,544
 ppg_top_1100, release 1.2   6e28fb3 top   GDS, SIGNOFF OPEN   +54.7    0     +18.4    0        16    2,607
-ppg_top_1100_release        6e28fb3 top   GDS, running        n/a      n/a   n/a      0        n/a   2,607
+ppg_top_1100_release        6e28fb3 top   GDS, SIGNOFF FAIL   +54.7    0     +18.4    0        16    2,607
 =========================== ======= ===== =================== ======== ===== ======== ======== ===== =========
 
 The rows from lead_tile1000_slack on are release 1.2's: the 1.1 GHz grade

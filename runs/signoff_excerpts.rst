@@ -264,6 +264,48 @@ Top, run ``ppg_top_1100`` (SIGNOFF OPEN)
     N/A   record       20 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN ppg_top_1100 (not signed off): 27 passed; open: mutants, routing; not applicable: frozen, antenna, rebuilt, faults, record
 
+Top, release run ``ppg_top_1100_release`` (SIGNOFF FAIL)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_top_1100 (block, asap7); logs in /var/cache/hornell-ppg/release12_build/signoff/ppg_top_1100_release
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 36 s
+    PASS  size         2 of 2 items passed, 52 s
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  design       14 of 14 items passed, 73 s
+    PASS  grid         7 of 7 items passed, 108 s
+    PASS  equiv        6 of 6 items passed, 109 s
+    PASS  parasitics   3 of 3 items passed, 297 s
+    PASS  electrical   19 of 19 items passed, 302 s
+    PASS  slack        54 of 54 items passed, 305 s
+    PASS  corners      14 of 14 items passed, 305 s
+    PASS  crossings    9 of 9 items passed, 321 s
+    PASS  lvs          7 of 7 items passed, 523 s
+    PASS  clocks       30 of 30 items passed, 1001 s
+    PASS  exceptions   3 of 3 items passed, 1002 s
+    PASS  constrained  26 of 26 items passed, 1002 s
+    PASS  sdc          34 of 34 items passed, 1002 s
+    PASS  macros       11 of 11 items passed, 1329 s
+    PASS  rtl          6 of 6 items passed, 1491 s
+    FAIL  routing      5 of 6 items passed, 1853 s
+    PASS  bench        20 of 20 items passed, 1926 s
+    PASS  power        4 of 4 items passed, 1978 s
+    PASS  coverage     3 of 3 items passed, 2033 s
+    PASS  ir           2 of 2 items passed, 2128 s
+    PASS  gatesim      24 of 24 items passed, 2238 s
+    FAIL  mutants      1 of 2 items passed, 3351 s
+    PASS  drc          3 of 3 items passed, 3691 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL ppg_top_1100 (not signed off): 28 passed; failed: mutants, routing; not applicable: frozen, antenna, rebuilt, faults
+
 Tile, shift workload, run ``ppg_tile_1100_shift``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
