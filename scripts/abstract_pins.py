@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Joins the tile's two abstracts: merged obstructions over the body, and the
-shapes as drawn in a band along the notch's inner edges, where the DAC pins
-are, less the pins' own wires.
+shapes as drawn in bands along the notch's inner edges, where the DAC pins
+are, and along each outer edge that has pins, less the pins' own wires.
 
     python3 scripts/abstract_pins.py MERGED.lef DRAWN.lef OUT.lef
 
@@ -11,7 +11,10 @@ cleanly. Drawn shapes everywhere make the abstract 50 times larger, and the
 sign-off routing check of the top then runs out of time. Inside the band,
 the drawn abstract lists the pin net's own wires under each pin as
 obstructions too; they are metal of the pin's net, which the pin already
-shows, and are dropped.
+shows, and are dropped. Along the outer edges, merged obstructions join the
+pins of a row into one band whose corners fall inside the end-of-line
+keep-out of the row's end pins; drawn shapes there show only metal that is
+there, and the tile's flow keeps that keep-out free of metal.
 """
 import re
 import sys
@@ -94,22 +97,41 @@ def main(merged_path, drawn_path, out_path):
     if drawn_size != size:
         raise ValueError(f"{drawn_path} is {drawn_size}, {merged_path} is {size}")
 
-    # Bands along the notch's upright and level inner edges
+    # Bands along the notch's upright and level inner edges, and along each
+    # outer edge over the span of its pins
     width, height = size
     upright = (width / 2 - BAND, height / 2 - BAND, width / 2, height)
     level = (width / 2, height / 2 - BAND, width, height / 2)
+    bands = [upright, level]
+    edges = (
+        (lambda box: box[1] == 0, lambda x1, y1, x2, y2: (x1 - BAND, 0, x2 + BAND, BAND)),
+        (lambda box: box[3] == height, lambda x1, y1, x2, y2: (x1 - BAND, height - BAND, x2 + BAND, height)),
+        (lambda box: box[0] == 0, lambda x1, y1, x2, y2: (0, y1 - BAND, BAND, y2 + BAND)),
+        (lambda box: box[2] == width, lambda x1, y1, x2, y2: (width - BAND, y1 - BAND, width, y2 + BAND)),
+    )
+    for on_edge, band_of in edges:
+        row = [box for _, box in pins if on_edge(box)]
+        if row:
+            band = band_of(min(box[0] for box in row), min(box[1] for box in row),
+                           max(box[2] for box in row), max(box[3] for box in row))
+            band = clip(band, (0, 0, width, height))
+            if any(clip(band, other) for other in bands):
+                raise ValueError(f"the band {band} of an outer edge meets another band")
+            bands.append(band)
 
     shapes = []
     for layer, box in merged:
-        for piece in minus(box, upright):
-            shapes.extend((layer, rest) for rest in minus(piece, level))
+        pieces = [box]
+        for band in bands:
+            pieces = [rest for piece in pieces for rest in minus(piece, band)]
+        shapes.extend((layer, piece) for piece in pieces)
     kept_drawn = dropped = 0
     for layer, box in drawn:
-        for area, other in ((upright, None), (level, upright)):
+        for index, area in enumerate(bands):
             part = clip(box, area)
             if part is None:
                 continue
-            parts = [part] if other is None else minus(part, other)
+            parts = [part] if index != 1 else minus(part, upright)
             for piece in parts:
                 if any(pin_layer == layer and pin[0] <= piece[0] and pin[1] <= piece[1]
                        and piece[2] <= pin[2] and piece[3] <= pin[3] for pin_layer, pin in pins):
@@ -128,7 +150,7 @@ def main(merged_path, drawn_path, out_path):
     body.append(lines[obs_end])
     with open(out_path, "w") as channel:
         channel.writelines(lines[:obs_start] + body + lines[obs_end + 1:])
-    print(f"abstract: {len(merged)} merged obstructions outside the DAC pin bands, {kept_drawn} drawn shapes "
+    print(f"abstract: {len(merged)} merged obstructions outside {len(bands)} pin bands, {kept_drawn} drawn shapes "
           f"inside them, {dropped} pin wires dropped")
     return 0
 

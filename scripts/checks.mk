@@ -4,7 +4,8 @@ include tools/checks.mk
         check-cells check-cells-tile check-cells-top check-clock check-clock-tile check-clock-top \
         check-cases check-cases-scan check-cases-xprop check-cases-layout check-cases-run check-case-scan-good \
         check-flat check-cases-flat check-dac-ports check-cases-dac-ports check-cases-drop \
-        check-top-area check-cases-top-area check-dropin check-cases-dropin check-grades check-cases-grades
+        check-top-area check-cases-top-area check-dropin check-cases-dropin check-grades check-cases-grades \
+        check-pin-keepout check-cases-pin-keepout
 
 CHECKS := build/checks$(GRADE_SUFFIX)
 CHECK_STAGE ?= place
@@ -278,7 +279,8 @@ endef
 expect_of = $(shell sed -n 's/^expect: //p' $(1))
 
 check-cases: check-cases-scan check-cases-xprop check-cases-layout check-cases-flat check-cases-dac-ports \
-             check-cases-drop check-cases-top-area check-cases-dropin check-cases-grades check-cases-run
+             check-cases-drop check-cases-top-area check-cases-dropin check-cases-grades check-cases-pin-keepout \
+             check-cases-run
 
 SCAN_CASE := tests/cases/scan
 
@@ -485,6 +487,33 @@ check-cases-dropin: scripts/check_dropin.py
 	    patch -s -p1 -d $$copy < $$patch || { echo "CHECK FAIL: $$patch does not apply"; exit 1; }; \
 	    $(call dropin_run,$$copy.log,$(call dropin_case,$$copy),$$(sed -n 's/^expect: //p' $$patch)) || exit 1; \
 	done
+
+# END-OF-LINE KEEP-OUT AT THE TILE'S BOUNDARY PINS
+# A wire landing end-on on a boundary pin of the tile's abstract must find
+# no obstruction in the end-of-line keep-out that the kit's technology LEF
+# gives the pin's layer (scripts/check_pin_keepout.py). The notch is the
+# tile's top-right quarter, and its pins stand two tracks back from its
+# edges. The bad inputs are release 1.2's abstracts of both grades, cut down
+# (tests/cases/pin_keepout), and a technology file without the rule.
+KIT_TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
+PIN_KEEPOUT_CASE := tests/cases/pin_keepout
+pin_keepout_run = $(CHECK_RUN) $(if $(3),--expect "$(3)") $(1) 120 $(PYTHON) scripts/check_pin_keepout.py \
+    $(if $(4),$(4),$(KIT_TECH_LEF)) $(2) --notch 0.5,0.5 --reach 0.1
+
+check-pin-keepout: scripts/check_pin_keepout.py $(HANDOFF)/lef/ppg_tile.lef
+	@$(call pin_keepout_run,$(CHECKS)/pin_keepout.log,$(HANDOFF)/lef/ppg_tile.lef)
+	@grep -h '^pin keep-out:' $(CHECKS)/pin_keepout.log
+
+check-cases-pin-keepout: scripts/check_pin_keepout.py
+	@echo "case: pin keep-out, release 1.2's tile abstract of the 1.0 GHz grade"
+	@$(call pin_keepout_run,$(CASES)/pin_keepout/release12.log,$(PIN_KEEPOUT_CASE)/release12_ppg_tile.lef,$\
+	    ppg_tile ring_in_data[1] M5 from the south)
+	@echo "case: pin keep-out, release 1.2's tile abstract of the 1.1 GHz grade"
+	@$(call pin_keepout_run,$(CASES)/pin_keepout/release12_1100.log,$(PIN_KEEPOUT_CASE)/release12_ppg_tile_1100.lef,$\
+	    ppg_tile scan_out[6] M5 from the south)
+	@echo "case: pin keep-out, a technology file without the rule"
+	@$(call pin_keepout_run,$(CASES)/pin_keepout/no_rule.log,$(PIN_KEEPOUT_CASE)/release12_ppg_tile.lef,$\
+	    no LEF58_EOLKEEPOUT rule,$(PIN_KEEPOUT_CASE)/release12_ppg_tile.lef)
 
 # DESIGN FILES OF THE SPEED GRADES
 # A grade's design file is the one place of its period: it must be the 1.0

@@ -9,6 +9,7 @@ read_tile_mode all
 file delete $out/grt.timing.txt $out/grt_congestion.rpt
 
 source flow/tile/notch_pins.tcl
+source flow/tile/pin_keepout.tcl
 
 # LAYERS
 # Signals route on M2 to M6, M1 only for pin access, and the tree on M4 to

@@ -24,11 +24,13 @@ read_spef $::env(SPEF)
 write_timing_model -library_name ppg_tile_$corner -cell_name ppg_tile $::env(LIBERTY)
 
 # ABSTRACT
-# The notch's obstructions are the serializer's room: they are taken out of
-# this session's copy so that the abstract leaves the notch free. It is
-# written twice, merged and as drawn: make joins them, drawn shapes only
-# along the notch's inner edges, since merged ones there swallow DAC pins and
-# the top's landing wires could not leave those pins cleanly.
+# The notch's obstructions are the serializer's room, and those at the
+# boundary pins' end-of-line keep-out only steered the router: they are
+# taken out of this session's copy so that the abstract shows metal alone.
+# It is written twice, merged and as drawn: make joins them, drawn shapes
+# only in bands along the notch's inner edges and along the pin row of the
+# bottom edge, since merged ones there swallow DAC pins and join the pins of
+# a row into one obstruction (scripts/abstract_pins.py).
 if {$corner eq "SS"} {
     set block [ord::get_db_block]
     foreach obstruction [$block getObstructions] {
