@@ -108,3 +108,35 @@ Mutant Draw    Second proof (``spreadN.log``)
 So no survivor of the control draw was proved equivalent. One is disproved,
 by a difference that the specification leaves free, and six stay undecided
 within sign-off's limits. These figures are the ones the pending row cites.
+
+Patience trials (release 1.3)
+-----------------------------
+
+Sign-off multiplies every tool's time-out by a top-level ``patience``, which
+neither top's configuration set. The mutant check needs only the sources,
+so it was run alone (``signoff run ... --only mutants``) on the 1.0 GHz
+top's configuration at three trial patiences, each from a configuration
+that sets it at its top level, at commit 5f5f305 with the RTL and bench of
+release 1.2:
+
+=============== ======== ======= ============================= ============
+Run             Patience Seconds Proof CPU limits (``.cmd``)   Control draw
+=============== ======== ======= ============================= ============
+ppg_top_p4      4        784     20 s whole design, 36 s miter 13 of 20
+ppg_top_p12     12       789     20 s whole design, 36 s miter 13 of 20
+ppg_top_full_p3 3        618     20 s whole design, 36 s miter 13 of 20
+=============== ======== ======= ============================= ============
+
+At every patience each proof ran under the same ``prlimit --cpu`` as
+without it (read from ``mutants/proofs/proofN.log.cmd`` and
+``spreadN.log.cmd``), and each survivor ended as in the table above: 90
+disproved in frame 24 of its miter (1.0 to 1.4 s); 96, 98, 100, 105 and 106
+with empty logs from both proofs, ended by the limits; 109's ``pdr`` at
+frame 26 after 22 to 23 s. The survivors and the draws are those of release
+1.2 (the RTL and bench are unchanged), so no new survivor needs a test. No
+proof time was measured from which to choose a patience, and a larger one
+would only lengthen the other checks' time-outs, so neither top sets it.
+That patience does not reach these proofs is the sign-off command's, and the
+pending rows of both tops' control draws say so (``tool:``), with the
+directed checks of the bench (runs ``enables``, ``loops`` and
+``ring_reset`` above) as the project's own stand-in.

@@ -1,4 +1,12 @@
 include = ["signoff/ppg_top.limits.toml", "signoff/ppg_top.bumps.toml"]
+
+# PATIENCE
+# Left at its default. Trial runs of the mutant check alone at patience 3,
+# 4 and 12 (ppg_top_full_p3, ppg_top_p4, ppg_top_p12; record "Mutants and
+# the testbench") gave every mutant's proofs the same CPU limits as without
+# it, 20 s over the whole design and 36 s on a survivor's miter, and left the
+# same six survivors undecided, so a larger value would only lengthen the
+# other checks' time-outs.
 design = "designs/ppg_top.json"
 
 [files]
