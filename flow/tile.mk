@@ -118,6 +118,26 @@ $(TILE)/ppg_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/ppg_tile_$(corner)
 	done
 	$(PYTHON) scripts/abstract_pins.py $(TILE)/ppg_tile_merged.lef $(TILE)/ppg_tile_shapes.lef $(TILE)/ppg_tile.lef
 
+# CLOCK SINKS
+# The count and mean latency of the registers behind each clock port in
+# shift mode, at SS and FF from sign-off's parasitics, for the top's shift
+# hold repair (flow/top/common.tcl)
+TILE_SINK_CORNERS := SS FF
+tile-views: $(foreach corner,$(TILE_SINK_CORNERS),$(TILE)/ppg_tile_$(corner).sinks)
+
+$(TILE)/sinks.sum: $(TILE)/final.odb $(foreach corner,$(TILE_SINK_CORNERS),$(TILE)/signoff/$(corner).spef) \
+        flow/tile/sinks.tcl flow/clock_sinks.tcl $(TILE_COMMON) FORCE
+	$(call stamp,$(TILE_RUN) flow/tile/sinks.tcl $(TILE_SINK_CORNERS))
+
+$(foreach corner,$(TILE_SINK_CORNERS),$(TILE)/ppg_tile_$(corner).sinks) &: $(TILE)/sinks.sum
+	@for corner in $(TILE_SINK_CORNERS); do \
+	    echo "clock sinks: ppg_tile at $$corner"; \
+	    CORNER=$$corner SPEF=$(TILE)/signoff/$$corner.spef SINKS=$(TILE)/ppg_tile_$$corner.sinks \
+	        DESIGN=ppg_tile OUT=$(TILE) $(TILE_RUN) flow/tile/sinks.tcl \
+	        > $(TILE)/sinks_$$corner.log 2>&1 || { tail -20 $(TILE)/sinks_$$corner.log; exit 1; }; \
+	    cat $(TILE)/ppg_tile_$$corner.sinks; \
+	done
+
 # SETUP WORKLIST
 # Every setup endpoint with less than WORKLIST_MARGIN_PS of slack at SS in
 # functional mode, by unit, after each stage. With a margin of 91 the 1.0 GHz

@@ -12,8 +12,9 @@
 
 TOP_THREADS := 6
 TOP_RUN = $(subst -threads $(THREADS),-threads $(TOP_THREADS),$(PNR_RUN))
-TOP_COMMON := flow/top/common.tcl flow/tile/common.tcl $(FLOW_COMMON) constraints/ppg_top.sdc $(TOP_DESIGN) \
-              $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_SS.lib $(TILE)/ppg_tile_FF.lib
+TOP_COMMON := flow/top/common.tcl flow/tile/common.tcl flow/clock_sinks.tcl $(FLOW_COMMON) constraints/ppg_top.sdc \
+              $(TOP_DESIGN) $(TILE)/ppg_tile.lef $(TILE)/ppg_tile_SS.lib $(TILE)/ppg_tile_FF.lib \
+              $(TILE)/ppg_tile_SS.sinks $(TILE)/ppg_tile_FF.sinks
 
 # $(call top_layout,SCRIPT,LOG): one stage of the top after placement
 define top_layout

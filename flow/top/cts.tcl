@@ -251,8 +251,10 @@ repair_hold_listed 10 $out/cts.hold_buffers.txt
 report_corners cts all $out/cts.timing.txt
 
 # SHIFT MODE HOLD
+# Port budgets as flat timing counts them (see the global route stage)
 set_mode shift
 read_top_mode shift
+flat_port_hold
 estimate_parasitics -placement
 repair_hold_listed 10 $out/cts.shift_hold_buffers.txt
 report_corners cts shift $out/cts.timing.txt

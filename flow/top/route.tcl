@@ -30,18 +30,16 @@ repair_timing -setup -setup_margin 5
 repair_hold_listed 15 $out/grt.hold_buffers.txt
 report_corners grt_repaired all $out/grt.timing.txt
 
-# A faster grade keeps 25 ps in shift mode. In the 1.1 GHz grade, repaired
-# to 15 ps, scan_in[3] into u_seq5/pattern_length[4] read +13.5 ps on the
-# final top at FF and +7.1 ps flat, where scan_clk1's mean arrival came
-# 6.5 ps earlier: flat stood 6.4 ps below the top alone and routing took
-# 1.5 ps. 25 ps leaves about 7 ps over the flat check's 10 ps should that
-# gap move with the new buffers. The 1.0 GHz grade keeps its 15 ps.
+# Shift hold keeps the same 15 ps in both grades. Its port budgets are
+# moved to where flat timing counts them from (flat_port_hold in
+# flow/top/common.tcl): with one fixed margin and the top's own reference,
+# flat shift hold on the scan_in ports read 6.4 ps under the top alone in
+# the 1.1 GHz grade, and that grade kept 25 ps on every shift path (1,021
+# hold buffers), where only the ports needed it.
 set shift_hold_margin 15
-if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
-    set shift_hold_margin 25
-}
 set_mode shift
 read_top_mode shift
+flat_port_hold
 estimate_parasitics -global_routing
 repair_hold_listed $shift_hold_margin $out/grt.shift_hold_buffers.txt
 report_corners grt_repaired shift $out/grt.timing.txt
