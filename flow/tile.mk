@@ -44,7 +44,7 @@ $(TILE)/cts.odb: $(TILE)/cts.sum
 	$(call tile_layout,flow/tile/cts.tcl,$(TILE)/cts.log)
 
 # GLOBAL ROUTE
-$(TILE)/grt.sum: $(TILE)/cts.odb flow/tile/route.tcl flow/tile/notch_pins.tcl flow/tile/pin_keepout.tcl \
+$(TILE)/grt.sum: $(TILE)/cts.odb flow/tile/route.tcl flow/tile/notch_pins.tcl flow/pin_keepout.tcl \
             $(TILE_COMMON) FORCE
 	$(call stamp,$(TILE_RUN) flow/tile/route.tcl)
 

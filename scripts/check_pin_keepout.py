@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """End-of-line keep-out at the boundary pins of an abstract.
 
-    python3 scripts/check_pin_keepout.py TECH.lef ABSTRACT.lef [ABSTRACT.lef ...] [--notch FX,FY] [--reach UM]
+    python3 scripts/check_pin_keepout.py TECH.lef ABSTRACT.lef [ABSTRACT.lef ...] [--notch FX,FY]
+        [--rooms FILE] [--reach UM]
 
 A wire from outside that lands on a boundary pin end-on, along the pin's
 long side, ends inside the pin, and the metal of its net then ends where
@@ -17,14 +18,17 @@ polygons as a router merges them) and the other pins' shapes: a corner
 strictly inside the region is a fault, and with a rule without CORNERONLY
 any overlap is.
 
-A pin is a boundary pin where one of its shapes ends on the outline, or
-within --reach of it, along the shape's long side: the outline is the SIZE
-rectangle, less a notch at its top right that starts at the fractions FX,FY
-of the width and height (--notch), as the floorplan draws the tile. The side
-of the outline that the shape ends at is where the outside wire comes from;
-the shape's other end is where the region is drawn. A pin whose end is as
-wide as the rule's end-of-line width or wider gives no end of line and is
-counted as such.
+A pin is a boundary pin where one of its shapes ends, along its long side,
+at the die's edge or at a room that outside wires come from, or within
+--reach of them: the strip of that depth beyond the end leaves the SIZE
+rectangle or enters a room. Rooms are a notch at the top right that starts
+at the fractions FX,FY of the width and height (--notch), as the tile's
+floorplan draws it, and boxes listed in a file (--rooms: x1 y1 x2 y2 in um
+on each line), such as the serializers' rooms of the top. The end
+that the wire comes from is that one; the shape's other end is where the
+region is drawn. A pin whose end is as wide as the rule's end-of-line width
+or wider gives no end of line and is counted as such. The layout flow keeps
+the same regions free (flow/pin_keepout.tcl).
 """
 import argparse
 import re
@@ -167,25 +171,27 @@ def box_of(words, where):
 
 
 # GEOMETRY
-def landing_sides(box, size, notch, reach):
-    """Sides of the outline that a pin shape ends at, along its long side: where a wire from outside comes from"""
+def landing_sides(box, size, rooms, reach):
+    """Sides that a wire from outside comes from: where the strip of depth reach beyond an end of the
+    shape, along its long side, leaves the die or enters a room"""
     x1, y1, x2, y2 = box
     width, height = size
-    notch_x, notch_y = notch
-    in_notch = notch_x < width and notch_y < height
+
+    def lands(strip):
+        a1, b1, a2, b2 = strip
+        return a1 < 0 or b1 < 0 or a2 > width or b2 > height or any(overlaps(strip, room) for room in rooms)
+
     sides = []
-    if x2 - x1 > y2 - y1:
-        if x1 <= reach:
-            sides.append("west")
-        if (y2 <= notch_y and width - reach <= x2 <= width) or \
-                (in_notch and y1 >= notch_y and notch_x - reach <= x2 <= notch_x):
-            sides.append("east")
-    elif y2 - y1 > x2 - x1:
-        if y1 <= reach:
+    if y2 - y1 > x2 - x1:
+        if lands((x1, y1 - reach, x2, y1)):
             sides.append("south")
-        if (x2 <= notch_x and height - reach <= y2 <= height) or \
-                (in_notch and x1 >= notch_x and notch_y - reach <= y2 <= notch_y):
+        if lands((x1, y2, x2, y2 + reach)):
             sides.append("north")
+    elif x2 - x1 > y2 - y1:
+        if lands((x1 - reach, y1, x1, y2)):
+            sides.append("west")
+        if lands((x2, y1, x2 + reach, y2)):
+            sides.append("east")
     return sides
 
 
@@ -234,16 +240,19 @@ def corners_inside(boxes, region):
     return found
 
 
-def check(rules, path, notch_fraction, reach):
+def check(rules, path, notch_fraction, room_boxes, reach):
     name, size, pins, obstructions = read_abstract(path)
     notch = tuple(int(Decimal(fraction) * length) for fraction, length in zip(notch_fraction, size))
+    rooms = list(room_boxes)
+    if notch[0] < size[0] and notch[1] < size[1]:
+        rooms.append((notch[0], notch[1], size[0], size[1]))
     faults = []
     boundary = wide = inner = 0
     no_rule = set()
     for pin in sorted(pins, key=natural):
         sides_found = False
         for layer, box in pins[pin]:
-            sides = landing_sides(box, size, notch, reach)
+            sides = landing_sides(box, size, rooms, reach)
             if not sides:
                 continue
             sides_found = True
@@ -284,6 +293,7 @@ def main():
     parser.add_argument("abstracts", nargs="+")
     parser.add_argument("--notch", default="1,1",
                         help="FX,FY: the notch at the top right starts at these fractions of width and height")
+    parser.add_argument("--rooms", help="a file of boxes that outside wires come from, x1 y1 x2 y2 in um a line")
     parser.add_argument("--reach", default="0",
                         help="um: a pin end this near the outline, along the pin, is landed on from there")
     options = parser.parse_args()
@@ -291,6 +301,17 @@ def main():
     notch = options.notch.split(",")
     if len(notch) != 2:
         raise CannotRead(f"--notch {options.notch}: two fractions are expected")
+    rooms = []
+    if options.rooms:
+        for number, line in enumerate(open(options.rooms), 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 4:
+                raise CannotRead(f"{options.rooms}:{number}: four numbers are expected")
+            rooms.append(tuple(units(word, f"{options.rooms}:{number}") for word in words))
+        if not rooms:
+            raise CannotRead(f"{options.rooms}: no room")
     rules, _ = read_rules(options.tech)
     for layer in sorted(rules):
         for eol_width, backward, side, forward, corner_only in rules[layer]:
@@ -298,7 +319,7 @@ def main():
                   f"to each side, {um(forward)} past{', corners only' if corner_only else ''}")
     passed = failed = 0
     for path in options.abstracts:
-        name, boundary, inner, wide, no_rule, faults = check(rules, path, notch, reach)
+        name, boundary, inner, wide, no_rule, faults = check(rules, path, notch, rooms, reach)
         for fault in faults:
             print(f"CHECK FAIL: {path}: {fault}")
         print(f"pin keep-out: {path} {name}: {boundary} boundary pins, {len(faults)} with metal in the "

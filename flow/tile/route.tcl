@@ -9,7 +9,20 @@ read_tile_mode all
 file delete $out/grt.timing.txt $out/grt_congestion.rpt
 
 source flow/tile/notch_pins.tcl
-source flow/tile/pin_keepout.tcl
+
+# PIN KEEP-OUT
+# The end-of-line keep-out of a wire landing on each boundary pin is kept
+# free of the tile's metal (flow/pin_keepout.tcl). Wires come from below the
+# die and from the notch, whose M4 obstruction gives its box.
+source flow/pin_keepout.tcl
+set rooms {}
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M4"} {
+        lappend rooms [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+pin_keepout_obstructions $kit_tech_lef $rooms
 
 # LAYERS
 # Signals route on M2 to M6, M1 only for pin access, and the tree on M4 to

@@ -1,25 +1,25 @@
-# End-of-line keep-out at the tile's boundary pins, kept free of the tile's
-# own metal. A wire of the top or chip lands on a boundary pin end-on, along
-# the pin's layer, and ends inside it; the kit's end-of-line keep-out of that
+# End-of-line keep-out at a block's boundary pins, kept free of the block's
+# own metal. A wire from outside lands on a boundary pin end-on, along the
+# pin's layer, and ends inside it; the kit's end-of-line keep-out of that
 # layer (LEF58_EOLKEEPOUT in the technology LEF: backward, side and forward
 # extensions about an end narrower than its width) then reaches past the
-# pin's inner end and beside its last stretch. Metal of the tile there, the
+# pin's inner end and beside its last stretch. Metal of the block there, the
 # pin net's own wire leaving the pin inward among it, shows in the abstract
-# as an obstruction, and the top's router marks its landing wire against it.
+# as an obstruction, and the router outside marks its landing wire against
+# it.
 #
 # Obstructions on the pin's layer keep the router out of that region, with
 # the pin's own shape left free: one across the region past the pin's end,
 # from one spacing beyond it, and one on each neighbouring track along the
 # pin's last stretch. No wire fits in the spacing between them and the pin,
-# so the tile reaches each such pin by a via inside it. They are obstructions
-# of the layer's least width (effective width), so the router keeps the least
-# spacing from them, not that of wide metal. The views' session drops them.
+# so the block reaches each such pin by a via inside it. They are
+# obstructions of the layer's least width (effective width), so the router
+# keeps the least spacing from them, not that of wide metal.
 #
-# A boundary pin ends on the outline, or within two tracks of it (the notch
-# pins are set 0.096 um back), along its long side: the outline is the die
-# less the notch, whose corner the notch's M4 obstruction gives. The
-# project's keep-out check (scripts/check_pin_keepout.py) holds the same
-# reading of the rule against the abstract.
+# A boundary pin ends, along its long side, at the die's edge or at a room
+# that outside wires come from (the tile's notch), or within two tracks of
+# it (the notch pins are set 0.096 um back). The project's keep-out check (scripts/check_pin_keepout.py) holds
+# the same reading of the rule against the abstract.
 
 proc kit_eol_keepout {tech_lef} {
     # {layer {eol_width backward side forward}} in microns
@@ -60,25 +60,32 @@ proc keepout_box {inward end a1 a2 c1 c2} {
     }
 }
 
-proc pin_keepout_obstructions {tech_lef} {
+# Whether the strip of depth reach beyond a pin's end leaves the die or
+# enters a room
+proc keepout_lands {strip width height rooms} {
+    lassign $strip x1 y1 x2 y2
+    if {$x1 < 0 || $y1 < 0 || $x2 > $width || $y2 > $height} {
+        return 1
+    }
+    foreach room $rooms {
+        lassign $room rx1 ry1 rx2 ry2
+        if {$x1 < $rx2 && $rx1 < $x2 && $y1 < $ry2 && $ry1 < $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# rooms: {x1 y1 x2 y2} boxes in database units that outside wires come from
+proc pin_keepout_obstructions {tech_lef rooms} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set dbu [$tech getDbUnitsPerMicron]
     set rules [kit_eol_keepout $tech_lef]
     set reach [expr {round(0.1 * $dbu)}]
-
     set die [$block getDieArea]
     set width [$die xMax]
     set height [$die yMax]
-    set notch_x $width
-    set notch_y $height
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[[$box getTechLayer] getName] eq "M4"} {
-            set notch_x [$box xMin]
-            set notch_y [$box yMin]
-        }
-    }
 
     set pins 0
     set made 0
@@ -107,19 +114,17 @@ proc pin_keepout_obstructions {tech_lef} {
                 # Inner ends: {direction inward, coordinate, across low, across high}
                 set ends {}
                 if {$y2 - $y1 > $x2 - $x1 && $x2 - $x1 < $eol_width} {
-                    if {$y1 <= $reach} {
+                    if {[keepout_lands [list $x1 [expr {$y1 - $reach}] $x2 $y1] $width $height $rooms]} {
                         lappend ends [list north $y2 $x1 $x2]
                     }
-                    if {($x2 <= $notch_x && $y2 >= $height - $reach) ||
-                        ($x1 >= $notch_x && $y2 <= $notch_y && $y2 >= $notch_y - $reach)} {
+                    if {[keepout_lands [list $x1 $y2 $x2 [expr {$y2 + $reach}]] $width $height $rooms]} {
                         lappend ends [list south $y1 $x1 $x2]
                     }
                 } elseif {$x2 - $x1 > $y2 - $y1 && $y2 - $y1 < $eol_width} {
-                    if {$x1 <= $reach} {
+                    if {[keepout_lands [list [expr {$x1 - $reach}] $y1 $x1 $y2] $width $height $rooms]} {
                         lappend ends [list east $x2 $y1 $y2]
                     }
-                    if {($y2 <= $notch_y && $x2 >= $width - $reach) ||
-                        ($y1 >= $notch_y && $x2 <= $notch_x && $x2 >= $notch_x - $reach)} {
+                    if {[keepout_lands [list $x2 $y1 [expr {$x2 + $reach}] $y2] $width $height $rooms]} {
                         lappend ends [list west $x1 $y1 $y2]
                     }
                 }
@@ -158,4 +163,3 @@ proc pin_keepout_obstructions {tech_lef} {
     }
 }
 
-pin_keepout_obstructions $kit_tech_lef
