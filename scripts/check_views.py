@@ -113,7 +113,9 @@ def read_blockages(path, report):
             elif line.startswith("END BLOCKAGES"):
                 break
             elif inside:
-                found = re.match(r"\s*- LAYER (\S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
+                # A blockage may carry the width that rules count it at
+                found = re.match(r"\s*- LAYER (\S+)(?: \+ DESIGNRULEWIDTH \d+)? RECT "
+                                 r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
                 if found:
                     box = tuple(int(value) / units for value in found.groups()[1:])
                     blockages.setdefault(found.group(1), []).append(box)
@@ -248,8 +250,9 @@ def check_abstract(arguments):
                  f"metals of the LEF {sorted(lef_metals)}, of the layout {sorted(gds_metals)}")
 
     # ROOM KEPT FREE
-    # What the layout's own blockages keep free (the tile's notch, the top's
-    # notches beyond the DAC landing pins) carries no obstruction.
+    # What the layout's own blockages keep free (the tile's notch and the
+    # end-of-line keep-out at its boundary pins, the top's notches beyond the
+    # DAC landing pins) carries no obstruction.
     for metal, boxes in sorted(blockages.items()):
         kept = region(boxes, dbu)
         obstructed = kept & lef_obstructions.get(metal, db.Region())
