@@ -500,8 +500,8 @@ PIN_KEEPOUT_CASE := tests/cases/pin_keepout
 pin_keepout_run = $(CHECK_RUN) $(if $(3),--expect "$(3)") $(1) 120 $(PYTHON) scripts/check_pin_keepout.py \
     $(if $(4),$(4),$(KIT_TECH_LEF)) $(2) --notch 0.5,0.5 --reach 0.1
 
-check-pin-keepout: scripts/check_pin_keepout.py $(HANDOFF)/lef/ppg_tile.lef
-	@$(call pin_keepout_run,$(CHECKS)/pin_keepout.log,$(HANDOFF)/lef/ppg_tile.lef)
+check-pin-keepout: scripts/check_pin_keepout.py $(TILE)/ppg_tile.lef
+	@$(call pin_keepout_run,$(CHECKS)/pin_keepout.log,$(TILE)/ppg_tile.lef)
 	@grep -h '^pin keep-out:' $(CHECKS)/pin_keepout.log
 
 check-cases-pin-keepout: scripts/check_pin_keepout.py
