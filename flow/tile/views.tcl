@@ -21,6 +21,16 @@ set ::clock_tree_built 1
 set ports_without_drivers 1
 read_tile_mode all
 read_spef $::env(SPEF)
+
+# The group muxes' select (scan_en) changes only while every clock is
+# parked low, and the constraints make their inferred clock gating checks
+# false; the model writer keeps such checks all the same (it leaves out
+# exceptions with -to), and in the 1.0 GHz grade of release 1.1 the one on
+# the ring clock's mux set scan_en's setup to ring_clk 45 ps tighter than
+# any path (SS), where in the 1.1 GHz grade a real path was tighter still
+# and hid it. The checks are left out of the model as the constraints leave
+# them out of timing.
+set_disable_inferred_clock_gating [get_cells {u_clk_mux*/u_select u_ring_clk_mux*/u_select}]
 write_timing_model -library_name ppg_tile_$corner -cell_name ppg_tile $::env(LIBERTY)
 
 # ABSTRACT

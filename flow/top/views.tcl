@@ -23,6 +23,10 @@ set ::clock_tree_built 1
 set ports_without_drivers 1
 read_top_mode all
 read_spef $::env(SPEF)
+
+# The group muxes' clock gating checks are left out of the model as the
+# constraints leave them out of timing (see the tile's views)
+set_disable_inferred_clock_gating [get_cells {u_core_clock_mux*/u_select u_ring_clock_mux*/u_select}]
 write_timing_model -library_name ppg_top_$corner -cell_name ppg_top $::env(LIBERTY)
 
 # ABSTRACT
