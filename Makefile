@@ -411,11 +411,18 @@ ci-commands:
 	@echo $(SYNTH) $(PNR) $(EQUIV) $(SIGNOFF)
 
 # A fresh build for the flow's steps, then each step with its time; the last
-# line is the count that CI judges.
+# line is the count that CI judges. The sign-off step needs only the sources
+# and runs beside the others, which follow one another; its output comes
+# after theirs.
+CI_CHAIN := $(filter-out ci-signoff,$(CI_STEPS))
 ci:
-	@rm -rf $(TILE) $(TOP) build/check_selftest
-	@passed=0; failed=0; summary=""; count=0; \
-	for step in $(CI_STEPS); do \
+	@rm -rf $(TILE) $(TOP) build/check_selftest build/ci-signoff.log build/ci-signoff.result
+	@mkdir -p build
+	@( start=$$(date +%s); \
+	   if $(MAKE) --no-print-directory ci-signoff > build/ci-signoff.log 2>&1; then result=pass; else result=FAIL; fi; \
+	   echo "$$result $$(($$(date +%s) - start))" > build/ci-signoff.result ) & \
+	passed=0; failed=0; summary=""; count=0; \
+	for step in $(CI_CHAIN); do \
 	    count=$$((count + 1)); \
 	    echo "=== $$step"; \
 	    start=$$(date +%s); \
@@ -425,10 +432,17 @@ ci:
 	    if [ $$result = FAIL ]; then break; fi; \
 	done; \
 	index=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_CHAIN); do \
 	    index=$$((index + 1)); \
 	    if [ $$index -gt $$count ]; then summary="$$summary$$(printf '%-16s not run' $$step)\n"; fi; \
 	done; \
+	wait; \
+	echo "=== ci-signoff"; \
+	cat build/ci-signoff.log; \
+	if [ -f build/ci-signoff.result ]; then read result seconds < build/ci-signoff.result; \
+	else result=FAIL; seconds=0; fi; \
+	if [ "$$result" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	summary="$$(printf '%-16s %-4s %5d s' ci-signoff $$result $$seconds)\n$$summary"; \
 	echo "=== summary"; \
 	printf "$$summary"; \
 	echo "$$passed passed, $$failed failed"; \
