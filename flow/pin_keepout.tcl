@@ -14,7 +14,10 @@
 # pin's last stretch. No wire fits in the spacing between them and the pin,
 # so the block reaches each such pin by a via inside it. They are
 # obstructions of the layer's least width (effective width), so the router
-# keeps the least spacing from them, not that of wide metal.
+# keeps the least spacing from them, not that of wide metal. They only
+# steer the router: once the block is routed, pin_keepout_remove takes them
+# out, so that no later step or check reads them as the block's own
+# blockages.
 #
 # A boundary pin ends, along its long side, at the die's edge or at a room
 # that outside wires come from (the tile's notch), or within two tracks of
@@ -163,3 +166,19 @@ proc pin_keepout_obstructions {tech_lef rooms} {
     }
 }
 
+
+# The keep-out obstructions, which alone carry an effective width, out of
+# the routed block
+proc pin_keepout_remove {} {
+    set removed 0
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        if {[$obstruction hasEffectiveWidth]} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+        }
+    }
+    puts "pin keep-out: $removed obstructions removed after routing"
+    if {$removed == 0} {
+        error "pin keep-out: no keep-out obstruction found to remove"
+    }
+}

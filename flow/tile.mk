@@ -52,7 +52,7 @@ $(TILE)/grt.odb: $(TILE)/grt.sum
 	$(call tile_layout,flow/tile/route.tcl,$(TILE)/grt.log)
 
 # DETAILED ROUTE
-$(TILE)/route.sum: $(TILE)/grt.odb flow/tile/detail_route.tcl $(TILE_COMMON) FORCE
+$(TILE)/route.sum: $(TILE)/grt.odb flow/tile/detail_route.tcl flow/pin_keepout.tcl $(TILE_COMMON) FORCE
 	$(call stamp,$(TILE_RUN) flow/tile/detail_route.tcl)
 
 $(TILE)/route.odb: $(TILE)/route.sum
@@ -79,7 +79,7 @@ $(TILE)/final.gds: $(TILE)/gds.sum
 $(TILE)/final_image.sum: $(TILE)/final.def flow/tile/image.tcl flow/kit.tcl FORCE
 	$(call stamp,$(TILE_VIEW_RUN) flow/tile/image.tcl)
 
-$(TILE)/final.png: $(TILE)/final_image.sum
+$(TILE)/final.png $(TILE)/pins.png &: $(TILE)/final_image.sum
 	@echo "picture: $@"
 	OUT=$(TILE) $(TILE_VIEW_RUN) flow/tile/image.tcl > $(TILE)/final_image.log 2>&1 \
 	    || { tail -20 $(TILE)/final_image.log; exit 1; }

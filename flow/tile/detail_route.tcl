@@ -27,4 +27,9 @@ check_placement
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
     -output_drc $out/route_drc.rpt -verbose 1
 check_antennas -report_file $out/route_antenna.rpt
+
+# The pin keep-out's obstructions have steered the router and are taken out
+# (flow/pin_keepout.tcl)
+source flow/pin_keepout.tcl
+pin_keepout_remove
 save_stage route
