@@ -20,7 +20,7 @@ KIT_MODELS := $(KIT)/verilog/stdcell
 KIT_CELL_LEFS := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_SRAM_LEF := $(KIT)/lef/fakeram_256x64.lef
 
-checks: check-scan check-xprop check-cells check-clock check-flat check-dac-ports
+checks: check-scan check-xprop check-cells check-clock check-flat check-dac-ports check-pin-keepout
 
 # CELL MODELS
 # The kit models its RVT cells only. The LVT and SLVT cells behave alike, so
