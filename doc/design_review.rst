@@ -8,7 +8,11 @@ script that covers it. A row stays open until its run exists and passes; the
 status column gives the state at the commit named in the README. A row
 is closed when its run exists and passes there. Rows R16 to R20 are the
 findings on the plan of the 1.1 GHz speed grade, read against the
-requirements, both grades' locked limits and release 1.1's reports.
+requirements, both grades' locked limits and release 1.1's reports. Rows H1
+to H5 are the findings on the plan of release 1.3, which signs off both
+tops, read against the requirements, sign-off's rules for mutants, the run
+records of releases 1.1 and 1.2, the tops' configurations, CI and the kit's
+end-of-line rule.
 
 === ============================================ ======== ============================================ ======================================== ======================
 ID  Failing case                                 Severity Fix                                          Covered by                               Status
@@ -135,4 +139,39 @@ R20 Sign-off takes the bench clock from the      medium   Each grade has its own
                                                                                                                                                 ps rounding failed
                                                                                                                                                 them, so the grade
                                                                                                                                                 runs at 0.908 ns
+H1  The mutant step had one outcome and no way   high     Trial runs of the mutant check alone at      the tops' mutant checks at patience 3, 4 open: every proof kept
+    to choose the patience: five of six                   patiences 3, 4 and 12; each survivor's       and 12 (runs ppg_top_full_p3,            its 20 s and 36 s at
+    undecided proofs printed nothing before               verdict and proof time read; the rows kept   ppg_top_p4, ppg_top_p12)                 each patience, so none
+    their limit, 90 stays at any patience, and            with the new figures while 14 of 20 is                                                is set; 13 of 20 with
+    the bench already has twelve runs                     missed                                                                                the same survivors (90
+                                                                                                                                                disproved, six
+                                                                                                                                                undecided); both rows
+                                                                                                                                                pending as a sign-off
+                                                                                                                                                limitation
+H2  The 1.0 GHz top would be laid out again with high     The top's shift repair counts each port's    ``make check-flat`` of both grades, hold closed: flat hold
+    its fragile shift repair, whose 15 ps margin          hold budget from the flat mean clock arrival at least +10 ps in every mode, with both +12.2 ps (1.0 GHz) and
+    gave flat shift hold of +5.7, +7.9 and +12.2          that it estimates from both levels'          tops' hold-buffer shares                 +12.5 ps (1.1 GHz) in
+    ps as the tile's views changed                        registers; 15 ps on every shift path in both                                          every mode; hold
+                                                          grades                                                                                buffers 359 (1.14%)
+                                                                                                                                                and 385 (1.23%)
+H3  The release did not fit in a session: one    high     Records renewed with ``--record`` from a     each grade's release with its step times open: records renewed
+    grade's release took about 196 min, more              development build's final layouts before the in the run record                        in the development
+    than half of it the top's two runs                    clean release; each grade's clean release in                                          build (see the
+                                                          a session of its own                                                                  README); the clean
+                                                                                                                                                releases are still to
+                                                                                                                                                run
+H4  A larger patience lengthens CI, whose top's  medium   The smallest patience that the proofs need,  the CI record on a fresh clone           closed: no patience is
+    mutant check runs every mutant's proof to             and CI timed on a fresh clone with it                                                 set; CI's sign-off
+    its limit                                                                                                                                   step runs beside its
+                                                                                                                                                other steps (1,188 s
+                                                                                                                                                and 343 s in a clone
+                                                                                                                                                of 4b86054)
+H5  Nothing would show the pin-access fix, and   medium   A project check of both grades' abstracts    the keep-out check on both grades' new   closed: 0 of 125
+    the 1.0 GHz abstracts were not compared: the          for the region that a wire landing end-on on abstracts, its bad inputs failing; the   boundary pins in
+    top's routing check sees only pins that its           each boundary pin must keep clear, by the    drop-in comparison in both grades        either grade (release
+    wires land on end-on, and the search looked           kit's rule, with release 1.2's abstracts as                                           1.2: 8 in each); drop-
+    only for abutting shapes                              bad inputs; the drop-in comparison in both                                            in 0 differences in
+                                                          grades                                                                                both grades; the grade
+                                                                                                                                                top's routing check
+                                                                                                                                                passes
 === ============================================ ======== ============================================ ======================================== ======================

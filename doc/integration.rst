@@ -256,6 +256,43 @@ typical-only timing view. Everything that rests on it is an estimate:
 - Simulation uses a behavioural model. It holds no defined value in a word
   that was never loaded.
 
+Changes for the chip in release 1.3
+-----------------------------------
+
+Release 1.3 changes the layouts and views of both grades; the pins, their
+layers, shapes and places, the bumps and the outlines stay as released
+(``make check-dropin`` in both grades). The records behind each item are
+"Release 1.3: both tops" and "Mutants and the testbench".
+
+- Tile routing at the pins. The tile reaches each boundary pin by a via
+  inside the pin, and keeps its own metal out of the end-of-line keep-out
+  of a wire that lands on the pin end-on, by the kit's rule for the pin's
+  layer. A wire of the top or chip may land on any tile pin end-on.
+- Tile abstract. Along the bottom pin row, as along the notch's edges, the
+  abstract gives the tile's shapes as drawn in a 1.08 um band, with the
+  pins' own wires taken out; elsewhere its obstructions stay merged. The
+  project's keep-out check finds no obstruction corner in any boundary
+  pin's keep-out of either grade.
+- Top abstract. It still closes all metal but the serializers' rooms and a
+  lane of one spacing around each pin, so an obstruction corner stands
+  0.024 um beside each end of the top's pins, inside M4's and M5's side
+  extension of 0.02425 um. A chip router that lands on a top pin end-on
+  therefore marks an end-of-line keep-out fault that the flat layout does
+  not have. The serializer can land on the DAC landing pins with a via from
+  the layer above, inside the pin (M5 onto the M4 pins, M6 onto the M5
+  pins), since the rooms leave those layers open there. The 47 pins on the
+  die's west edge can only be reached end-on on M4, and their markers must
+  be read against the flat layout. This is open for a later release.
+- The top's hold repair. Shift-mode port budgets are repaired against the
+  mean clock arrival that flat timing counts from (the registers of both
+  levels), and every shift path keeps 15 ps in both grades. The top's hold
+  buffers fall to 359 (1.14% of its cell area) at 1.0 GHz and to 385
+  (1.23%) at 1.1 GHz, from 382 and 1,356.
+- Timing models. The models of both levels leave out the group clock muxes'
+  inferred clock gating checks, which the constraints make false:
+  ``scan_en``'s arcs now agree with flat timing within 0.04 ps, as close as
+  every other arc, where the 1.0 GHz grade's were 45 ps pessimistic.
+
 Speed grades
 ------------
 

@@ -145,8 +145,8 @@ the control draw. ci-early took 232 s here against 138 s at dd6e6c7, the
 tile's early run 230 s of it; the cause was not looked into. The two levels
 already run side by side on 7 threads each, and the steps run in order, so
 that the first failure stops CI. Running the later steps beside the top's
-sign-off step would fit the aim by this run's times, but that order has not
-been built or run.
+sign-off step would fit the aim by this run's times; it was built at
+e002a9a (below).
 
 At e9bc274 (the speed grade's scripts and checks, ci-floorplan with
 ``make check-grades``), ``git clone /work/main`` and ``.ci/run`` with an
@@ -168,6 +168,32 @@ check-selftest    pass        5 s
 ``6 passed, 0 failed`` in 1,401 s, 201 s over the aim. check-grades
 printed that each grade design file differs from the 1.0 GHz grade's in
 the first clock's period alone (0.908 ns).
+
+At 2ad5b48 (release 1.3's checks, no ``patience`` in either top's
+configuration: trial runs showed that it does not lengthen the mutant
+proofs, record "Mutants and the testbench"), the sign-off step runs beside
+the others, which follow one another (commit e002a9a). ``git clone
+/work/main`` and ``.ci/run`` with an empty ``HOME`` and the rest of the
+environment as it was, beside a whole sign-off of the tile with
+``--record`` and its shift run (7 threads each):
+
+================= ======= ======
+Step              Result  Time
+================= ======= ======
+ci-signoff        pass    1,199 s
+ci-flow           pass       43 s
+ci-equiv          pass       42 s
+ci-early          pass      327 s
+ci-floorplan      pass        3 s
+check-selftest    pass        9 s
+================= ======= ======
+
+``6 passed, 0 failed`` in 1,199 s, inside the aim of 20 minutes: CI now
+takes as long as its sign-off step, since the other five (424 s together)
+run beside it. An earlier clone of 4b86054 given this order's Makefile, beside
+a whole sign-off, took 1,188 s for the sign-off step and 343 s for the rest
+(``make ci``, no fresh ``HOME``). With the sign-off command replaced by ``false`` the
+sign-off step fails and CI fails with it (``1 passed, 1 failed``).
 
 Not yet passing
 ---------------
