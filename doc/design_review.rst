@@ -163,9 +163,10 @@ H3  The release did not fit in a session: one    high     Records renewed with `
 H4  A larger patience lengthens CI, whose top's  medium   The smallest patience that the proofs need,  the CI record on a fresh clone           closed: no patience is
     mutant check runs every mutant's proof to             and CI timed on a fresh clone with it                                                 set; CI's sign-off
     its limit                                                                                                                                   step runs beside its
-                                                                                                                                                other steps (1,188 s
-                                                                                                                                                and 343 s in a clone
-                                                                                                                                                of 4b86054)
+                                                                                                                                                other steps; a fresh
+                                                                                                                                                clone of 2ad5b48
+                                                                                                                                                passed 6 of 6 in
+                                                                                                                                                1,199 s
 H5  Nothing would show the pin-access fix, and   medium   A project check of both grades' abstracts    the keep-out check on both grades' new   closed: 0 of 125
     the 1.0 GHz abstracts were not compared: the          for the region that a wire landing end-on on abstracts, its bad inputs failing; the   boundary pins in
     top's routing check sees only pins that its           each boundary pin must keep clear, by the    drop-in comparison in both grades        either grade (release
