@@ -6,19 +6,19 @@ ppg_tile,bench_shift_from_ns,167.1
 ppg_tile,bench_shift_to_ns,82084.6
 ppg_tile,bench_workload_from_ns,6469.5
 ppg_tile,bench_workload_to_ns,9469.5
-ppg_tile,cell_area_um2,3569.05
+ppg_tile,cell_area_um2,3569.24
 ppg_tile,core_area_um2,7982.84
 ppg_tile,die_area_um2,8398.08
 ppg_tile,excepted_endpoints,1076
 ppg_tile,exceptions,13
-ppg_tile,hold_slack_ns,0.011794
+ppg_tile,hold_slack_ns,0.011992
 ppg_tile,max_delays_ns,1
 ppg_tile,period_ns,1
-ppg_tile,power_mw,13.5857
-ppg_tile,setup_slack_ns,0.034831
+ppg_tile,power_mw,13.588
+ppg_tile,setup_slack_ns,0.026292
 ppg_tile,synth_cells,21430
 ppg_tile,timed_endpoints,28083
-ppg_tile,wire_length_um,97407.7
+ppg_tile,wire_length_um,97337.9
 ppg_tile_1100,bench_dac_samples_per_cycle,8
 ppg_tile_1100,bench_lane_latency_spread_cycles,0
 ppg_tile_1100,bench_read_to_dac_cycles,20
@@ -26,19 +26,19 @@ ppg_tile_1100,bench_shift_from_ns,161.8
 ppg_tile_1100,bench_shift_to_ns,82079.3
 ppg_tile_1100,bench_workload_from_ns,6451.8
 ppg_tile_1100,bench_workload_to_ns,9175.8
-ppg_tile_1100,cell_area_um2,3604.18
+ppg_tile_1100,cell_area_um2,3604.16
 ppg_tile_1100,core_area_um2,7982.84
 ppg_tile_1100,die_area_um2,8398.08
 ppg_tile_1100,excepted_endpoints,1108
 ppg_tile_1100,exceptions,13
-ppg_tile_1100,hold_slack_ns,0.011873
+ppg_tile_1100,hold_slack_ns,0.012167
 ppg_tile_1100,max_delays_ns,0.908
 ppg_tile_1100,period_ns,0.908
-ppg_tile_1100,power_mw,14.8745
-ppg_tile_1100,setup_slack_ns,0.018562
+ppg_tile_1100,power_mw,14.8711
+ppg_tile_1100,setup_slack_ns,0.018471
 ppg_tile_1100,synth_cells,21710
 ppg_tile_1100,timed_endpoints,28083
-ppg_tile_1100,wire_length_um,99364.2
+ppg_tile_1100,wire_length_um,99370.6
 ppg_top,bench_dac_samples_per_cycle,8
 ppg_top,bench_lane_latency_spread_cycles,0
 ppg_top,bench_read_to_dac_cycles,20
