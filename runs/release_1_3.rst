@@ -75,6 +75,17 @@ the 1.1 GHz grade's hand-off abstracts and bumps against the 1.0 GHz
 grade's directly (``scripts/check_dropin.py compare``) also 0. The abstract
 still covers every metal of the layout (``make check-views``).
 
+.. image:: ppg_tile_1100_pins.png
+   :width: 640
+
+The 1.1 GHz grade's tile at the east end of its bottom pin row, from its
+final layout (commit 2ad5b48, ``make GRADE=1100 tile-final``): the pins
+``scan_out[5]``, ``[6]`` and ``[7]`` on M5 (red, 0.084 um tall from the
+die's edge), each reached by an M4 wire from a via inside the pin, with no
+metal on M5 past the pins' inner ends, where release 1.2 had
+``scan_out[6]``'s wire. ``ppg_tile_pins.png`` is the same place in the
+1.0 GHz grade's tile.
+
 On the new tiles the 1.1 GHz grade's top routing check passes every rule
 (run ``lead_ppg_top_1100_routing``, 545 s), and so does the 1.0 GHz grade's
 (``lead_ppg_top_routing``); the routing row was removed (commit a9cda91).
