@@ -154,10 +154,14 @@ H2  The 1.0 GHz top would be laid out again with high     The top's shift repair
     ps as the tile's views changed                        registers; 15 ps on every shift path in both                                          every mode; hold
                                                           grades                                                                                buffers 359 (1.14%)
                                                                                                                                                 and 385 (1.23%)
-H3  The release did not fit in a session: one    high     Records renewed with ``--record`` from a     each grade's release with its step times open: records renewed
-    grade's release took about 196 min, more              development build's final layouts before the in the run record                        in the development
-    than half of it the top's two runs                    clean release; each grade's clean release in                                          build (see the
-                                                          a session of its own                                                                  README); the clean
+H3  The release did not fit in a session: one    high     Records renewed with ``--record`` from a     each grade's release with its step times open: all four levels'
+    grade's release took about 196 min, more              development build's final layouts before the in the run record                        records renewed from
+    than half of it the top's two runs                    clean release; each grade's clean release in                                          the development build
+                                                          a session of its own                                                                  (commits 85b5a94,
+                                                                                                                                                6914d24, c260c90;
+                                                                                                                                                whole runs 2,159 s,
+                                                                                                                                                2,224 s, 3,014 s and
+                                                                                                                                                3,441 s); the clean
                                                                                                                                                 releases are still to
                                                                                                                                                 run
 H4  A larger patience lengthens CI, whose top's  medium   The smallest patience that the proofs need,  the CI record on a fresh clone           closed: no patience is

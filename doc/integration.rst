@@ -347,12 +347,22 @@ come from release 1.2 (commit 6e28fb3): flat timing by
 clock's frequency, so the same STEP register values give 10% higher rates
 in the faster grade. The DAC pin table above gives both grades' period and
 settling time. ``scan_en``'s model reads 45 ps pessimistic in the 1.0 GHz
-grade because the model keeps the clock muxes' gating checks; in the
-1.1 GHz grade check-views found no such excess, and the cause of the
-difference was not traced.
+grade of release 1.1 because the model kept the clock muxes' gating checks;
+in the 1.1 GHz grade a real path to ``ring_clk`` was tighter than the check
+and hid it. Release 1.3's models leave those checks out (section "Changes
+for the chip in release 1.3").
 
 Sign-off status
 ---------------
+
+Release 1.3 is in development. In its development build (layouts final at
+commit 2ad5b48, run record "Release 1.3: both tops") both grades' tiles
+gave SIGNOFF PASS (runs ``ppg_tile`` and ``ppg_tile_1100``, 27 checks
+each), and both tops SIGNOFF OPEN with 28 checks passed and only the
+control-logic mutants open (runs ``ppg_top`` and ``ppg_top_1100``): the
+1.1 GHz top's routing faults below are closed, and the tops of both grades
+stay unsigned on the mutants. The clean releases are still to run. What
+follows is the state of release 1.2.
 
 Release 1.1 (commit f085bc4) signs off the tile and not the top, as release
 1.0 (commit 3a402dd) did. Release 1.2 (commit 6e28fb3) keeps those runs for

@@ -184,6 +184,47 @@ See "Mutants and the testbench", section "Patience trials": the proofs keep
 their CPU limits at every patience tried, and the control draw stays 13 of
 20 in both grades.
 
+Development build
+-----------------
+
+Both grades in one build folder on this machine's 15 cores, the flow's
+stages from the sources, then each level's whole sign-off with
+``--record``, one at a time, with the shift runs, the project checks and
+the hand-off beside them. The times are wall-clock, beside other runs:
+
+=============================== ============= =============
+Step                            1.0 GHz       1.1 GHz
+=============================== ============= =============
+Tile, tree to views (a)         6 min 36 s    6 min 31 s
+Top, placement to GDS (b)       4 min 40 s    4 min 43 s
+Flat timing (c)                 2 min 44 s    2 min 50 s
+Hand-off and its checks (d)     2 min 50 s    2 min 34 s
+Project checks (e)              4 min 20 s    3 min 25 s
+Tile, whole sign-off            2,159 s       2,224 s
+Tile, shift run                 995 s         980 s
+Top, whole sign-off             3,014 s       3,441 s
+Top, shift run                  688 s         644 s
+=============================== ============= =============
+
+(a) ``make tile-views tile-final``, the pin keep-out's obstructions taken
+out after routing; (b) ``make top-final top-timing`` at commit c32ac10;
+(c) ``make check-flat``; (d) ``make handoff check-views check-cases-views
+check-dropin check-pin-keepout``; (e) ``make checks check-cases check-bumps
+check-floorplan check-top-area check-selftest``. Each grade's command takes
+``GRADE=1100`` for the 1.1 GHz column; the whole runs are with
+``--record``.
+
+The four whole runs took 181 min in a row. A grade's clean release (``make
+signoff RELEASE=1``) builds both levels and then runs the tile's release
+run, the shift runs, the top's ordinary and release runs and the project
+checks in a row: by these times about 170 min at 1.0 GHz and 190 min at
+1.1 GHz, which fits a session of its own but not two.
+
+Verdicts: ``ppg_tile`` and ``ppg_tile_1100`` SIGNOFF PASS, 27 checks
+passed; ``ppg_top`` and ``ppg_top_1100`` SIGNOFF OPEN, 28 checks passed,
+open only on the control mutants. The excerpts are in "Sign-off report
+excerpts", section "Release 1.3, development build".
+
 CI
 --
 

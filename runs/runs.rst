@@ -50,10 +50,25 @@ ppg_top_1100, try 2         76e3473 top   GDS, routing fails  n/a      n/a   n/a
 lead_top1000_lef            0475620 top   GDS, routing only   n/a      n/a   n/a      0        0     2,544
 ppg_top_1100, release 1.2   6e28fb3 top   GDS, SIGNOFF OPEN   +54.7    0     +18.4    0        16    2,607
 ppg_top_1100_release        6e28fb3 top   GDS, SIGNOFF FAIL   +54.7    0     +18.4    0        16    2,607
+tile route, pin keep-out    5f5f305 tile  detailed route      n/a      n/a   n/a      0        0     n/a
+flat, 1.0 GHz, 1.3 dev      c32ac10 both  GDS, flat timing    +22.3    0     +12.2    n/a      n/a   n/a
+flat, 1.1 GHz, 1.3 dev      c32ac10 both  GDS, flat timing    +14.5    0     +12.5    n/a      n/a   n/a
+lead_ppg_top_routing        4b86054 top   GDS, routing only   n/a      n/a   n/a      0        0     2,536
+lead_ppg_top_1100_routing   4b86054 top   GDS, routing only   n/a      n/a   n/a      0        0     2,538
+ppg_tile, 1.3 dev, try 1    4b86054 tile  GDS, routing fails  +26.3    0     +12.0    0        9     3,569
+ppg_tile, 1.3 dev           2ad5b48 tile  GDS, SIGNOFF PASS   +26.3    0     +12.0    0        0     3,569
+ppg_tile_1100, 1.3 dev      2ad5b48 tile  GDS, SIGNOFF PASS   +18.5    0     +12.2    0        0     3,604
+ppg_top, 1.3 dev            2ad5b48 top   GDS, SIGNOFF OPEN   +99.5    0     +14.0    0        0     2,536
+ppg_top_1100, 1.3 dev       2ad5b48 top   GDS, SIGNOFF OPEN   +54.0    0     +14.2    0        0     2,538
 =========================== ======= ===== =================== ======== ===== ======== ======== ===== =========
 
-The rows from lead_tile1000_slack on are release 1.2's: the 1.1 GHz grade
-(run record "Speed grade of 1.1 GHz") and the 1.0 GHz checks beside it.
+The rows from lead_tile1000_slack to ppg_top_1100_release are release
+1.2's: the 1.1 GHz grade (run record "Speed grade of 1.1 GHz") and the
+1.0 GHz checks beside it. The rows after them are release 1.3's
+development build of both grades (run record "Release 1.3: both tops"):
+its first tile run failed routing on the pin keep-out's obstructions,
+which the flow then took out after routing (9 spacing faults, the DRC
+column).
 Tries 1 and 2 of the grade's top were stopped at their first failed check:
 crossings (a scan register that the configuration did not list) and
 routing (16 end-of-line faults against the tile's abstract, which stand

@@ -326,3 +326,219 @@ Top, shift workload, run ``ppg_top_1100_shift``
     PASS  ir           2 of 2 items passed, 749 s
     SIGNOFF PARTIAL ppg_top_1100_shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
 
+
+Release 1.3, development build
+------------------------------
+
+The whole runs with ``--record`` of the development build of both grades
+(layouts final at commit 2ad5b48), one at a time, and their shift runs;
+the logs name the output folder under this build.
+
+Tile, 1.0 GHz, ``ppg_tile`` (SIGNOFF PASS)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_tile (block, asap7); logs in build/signoff/ppg_tile
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 26 s
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  structure    7 of 7 items passed, 63 s
+    PASS  design       14 of 14 items passed, 66 s
+    PASS  equiv        5 of 5 items passed, 167 s
+    PASS  lvs          7 of 7 items passed, 167 s
+    PASS  grid         7 of 7 items passed, 192 s
+    PASS  electrical   19 of 19 items passed, 554 s
+    PASS  parasitics   3 of 3 items passed, 555 s
+    PASS  corners      14 of 14 items passed, 557 s
+    PASS  slack        45 of 45 items passed, 558 s
+    PASS  rtl          6 of 6 items passed, 1358 s
+    PASS  routing      6 of 6 items passed, 1696 s
+    PASS  crossings    7 of 7 items passed, 1709 s
+    PASS  coverage     3 of 3 items passed, 1723 s
+    PASS  bench        20 of 20 items passed, 1724 s
+    PASS  drc          3 of 3 items passed, 1748 s
+    PASS  power        4 of 4 items passed, 1788 s
+    PASS  constrained  26 of 26 items passed, 1902 s
+    PASS  clocks       30 of 30 items passed, 1902 s
+    PASS  exceptions   3 of 3 items passed, 1903 s
+    PASS  sdc          34 of 34 items passed, 1903 s
+    PASS  ir           2 of 2 items passed, 1915 s
+    PASS  gatesim      24 of 24 items passed, 2072 s
+    PASS  mutants      2 of 2 items passed, 2149 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppg_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Tile, 1.1 GHz, ``ppg_tile_1100`` (SIGNOFF PASS)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_tile_1100 (block, asap7); logs in build/signoff/ppg_tile_1100
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   macros       the layout holds no macro
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 23 s
+    PASS  grid         7 of 7 items passed, 39 s
+    PASS  size         2 of 2 items passed, 60 s
+    PASS  design       14 of 14 items passed, 61 s
+    PASS  structure    7 of 7 items passed, 64 s
+    PASS  lvs          7 of 7 items passed, 187 s
+    PASS  equiv        5 of 5 items passed, 232 s
+    PASS  crossings    7 of 7 items passed, 236 s
+    PASS  parasitics   3 of 3 items passed, 398 s
+    PASS  electrical   19 of 19 items passed, 398 s
+    PASS  slack        45 of 45 items passed, 400 s
+    PASS  corners      14 of 14 items passed, 400 s
+    PASS  routing      6 of 6 items passed, 929 s
+    PASS  rtl          6 of 6 items passed, 1142 s
+    PASS  power        4 of 4 items passed, 1384 s
+    PASS  bench        20 of 20 items passed, 1441 s
+    PASS  ir           2 of 2 items passed, 1554 s
+    PASS  constrained  26 of 26 items passed, 1587 s
+    PASS  clocks       30 of 30 items passed, 1588 s
+    PASS  exceptions   3 of 3 items passed, 1588 s
+    PASS  sdc          34 of 34 items passed, 1588 s
+    PASS  drc          3 of 3 items passed, 1756 s
+    PASS  coverage     3 of 3 items passed, 1822 s
+    PASS  gatesim      24 of 24 items passed, 1873 s
+    PASS  mutants      2 of 2 items passed, 2216 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppg_tile_1100: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Top, 1.0 GHz, ``ppg_top`` (SIGNOFF OPEN)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_top (block, asap7); logs in build/signoff/ppg_top
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 29 s
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  design       14 of 14 items passed, 72 s
+    PASS  parasitics   3 of 3 items passed, 285 s
+    PASS  electrical   19 of 19 items passed, 286 s
+    PASS  slack        54 of 54 items passed, 288 s
+    PASS  corners      14 of 14 items passed, 290 s
+    PASS  lvs          7 of 7 items passed, 389 s
+    PASS  crossings    9 of 9 items passed, 527 s
+    PASS  grid         7 of 7 items passed, 640 s
+    PASS  equiv        6 of 6 items passed, 644 s
+    PASS  bench        20 of 20 items passed, 908 s
+    PASS  clocks       30 of 30 items passed, 974 s
+    PASS  exceptions   3 of 3 items passed, 975 s
+    PASS  constrained  26 of 26 items passed, 975 s
+    PASS  sdc          34 of 34 items passed, 975 s
+    PASS  rtl          6 of 6 items passed, 1188 s
+    PASS  coverage     3 of 3 items passed, 1220 s
+    PASS  routing      6 of 6 items passed, 1400 s
+    PASS  power        4 of 4 items passed, 1514 s
+    PASS  macros       11 of 11 items passed, 1529 s
+    PASS  gatesim      24 of 24 items passed, 1564 s
+    PASS  ir           2 of 2 items passed, 1708 s
+    OPEN  mutants      1 of 2 items passed, 2848 s
+    PASS  drc          3 of 3 items passed, 3009 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN ppg_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+Top, 1.1 GHz, ``ppg_top_1100`` (SIGNOFF OPEN)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_top_1100 (block, asap7); logs in build/signoff/ppg_top_1100
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 33 s
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 51 s
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  equiv        6 of 6 items passed, 158 s
+    PASS  grid         7 of 7 items passed, 160 s
+    PASS  lvs          7 of 7 items passed, 448 s
+    PASS  crossings    9 of 9 items passed, 638 s
+    PASS  parasitics   3 of 3 items passed, 688 s
+    PASS  electrical   19 of 19 items passed, 688 s
+    PASS  slack        54 of 54 items passed, 689 s
+    PASS  corners      14 of 14 items passed, 689 s
+    PASS  macros       11 of 11 items passed, 1362 s
+    PASS  clocks       30 of 30 items passed, 1467 s
+    PASS  exceptions   3 of 3 items passed, 1467 s
+    PASS  constrained  26 of 26 items passed, 1468 s
+    PASS  sdc          34 of 34 items passed, 1468 s
+    PASS  routing      6 of 6 items passed, 1509 s
+    PASS  rtl          6 of 6 items passed, 1513 s
+    PASS  bench        20 of 20 items passed, 1650 s
+    PASS  coverage     3 of 3 items passed, 1861 s
+    PASS  power        4 of 4 items passed, 1911 s
+    PASS  gatesim      24 of 24 items passed, 1972 s
+    PASS  ir           2 of 2 items passed, 2086 s
+    OPEN  mutants      1 of 2 items passed, 3396 s
+    PASS  drc          3 of 3 items passed, 3436 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN ppg_top_1100 (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+Shift run ``ppg_tile_shift`` (power and ir)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_tile_shift (block, asap7); logs in build/signoff/ppg_tile_shift
+    PASS  power        8 of 8 items passed, 935 s
+    PASS  ir           2 of 2 items passed, 991 s
+    SIGNOFF PARTIAL ppg_tile_shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, fro
+
+Shift run ``ppg_tile_1100_shift`` (power and ir)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_tile_1100_shift (block, asap7); logs in build/signoff/ppg_tile_1100_shift
+    PASS  power        8 of 8 items passed, 912 s
+    PASS  ir           2 of 2 items passed, 976 s
+    SIGNOFF PARTIAL ppg_tile_1100_shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings
+
+Shift run ``ppg_top_shift`` (power and ir)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_top_shift (block, asap7); logs in build/signoff/ppg_top_shift
+    PASS  power        8 of 8 items passed, 502 s
+    PASS  ir           2 of 2 items passed, 685 s
+    SIGNOFF PARTIAL ppg_top_shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, froz
+
+Shift run ``ppg_top_1100_shift`` (power and ir)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_top_1100_shift (block, asap7); logs in build/signoff/ppg_top_1100_shift
+    PASS  power        8 of 8 items passed, 439 s
+    PASS  ir           2 of 2 items passed, 640 s
+    SIGNOFF PARTIAL ppg_top_1100_shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+
