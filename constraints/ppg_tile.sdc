@@ -196,7 +196,8 @@ if {$func_clocks} {
     set core_registers [all_registers -clock clk]
     set ring_registers [all_registers -clock ring_clk]
 
-    # Ring to core: request toggles and the held copies of the registers
+    # Ring to core: request toggles, the ring reset's release and the held
+    # copies of the registers
     set_max_delay $period -ignore_clock_latency -from $ring_registers -to $core_registers
     set_false_path -hold -from $ring_registers -to $core_registers
 

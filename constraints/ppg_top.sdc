@@ -210,7 +210,8 @@ if {$func_clocks} {
     set core_registers [own_registers clk]
     set ring_registers [own_registers ring_clk]
 
-    # Ring to core: request toggles and the held copies of the registers
+    # Ring to core: request toggles, the ring reset's release and the held
+    # copies of the registers
     set_max_delay $period -ignore_clock_latency -from $ring_registers -to $core_registers
     set_false_path -hold -from $ring_registers -to $core_registers
 

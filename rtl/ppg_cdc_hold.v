@@ -20,6 +20,7 @@ module ppg_cdc_hold #(
 
     // core domain
     input  wire             hold_acknowledge,  // keeps the acknowledge back, e.g. while a load is pending
+    output wire             ring_running,      // ring reset released, synchronized
     output wire             load_next,         // load in the next cycle
     output reg              load,              // core copies take the held copies at this edge
     output reg  [WIDTH-1:0] core_copy
@@ -36,6 +37,7 @@ module ppg_cdc_hold #(
     reg        request_seen;
     reg        acknowledge;
     reg        core_loaded;
+    reg        ring_released;
 
     wire       acknowledge_ring;
     wire       request_core;
@@ -66,6 +68,10 @@ module ppg_cdc_hold #(
             request <= request & loaded_ring;
         else if (send || issue)
             request <= ~request;
+    end
+
+    always @(posedge ring_clk) begin
+        ring_released <= ring_rst_n;
     end
 
     // Held copies clear only once no transfer is reading them.
@@ -120,9 +126,20 @@ module ppg_cdc_hold #(
         .q   (request_core)
     );
 
-    // Edge register, no reset: it follows the toggle through either reset
+    ppg_sync u_ring_reset_sync (
+        .clk (clk),
+        .d   (ring_released),
+        .q   (ring_running)
+    );
+
+    // Edge register, no reset. While the core alone is in reset a toggle
+    // waits here and is loaded once the reset ends: the ring side learns of
+    // the reset a few of its cycles late and may have answered the access.
+    // While both resets are asserted it follows the toggle, which gives it a
+    // value at power-up.
     always @(posedge clk) begin
-        request_seen <= request_core;
+        if (rst_n || !ring_running)
+            request_seen <= request_core;
     end
 
     assign load_next = rst_n & (request_core ^ request_seen);

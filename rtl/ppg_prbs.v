@@ -53,56 +53,64 @@ module ppg_prbs (
     ppg_prbs_step #(.LENGTH(31), .TAPS(31'h4800_0000)) u_step_31 (.state(state), .next_state(next_31), .bits(bits_31));
 
     // ORDER SELECT
+    // The stream's order is taken at restart with the seed, so a SOURCE write
+    // or a reload while the generator runs changes neither until the next start.
+    reg [2:0]  stream_order;
     reg [30:0] next_state;
     reg [7:0]  bits;
     reg [30:0] mask;
 
     always @(*) begin
-        case (order)
+        case (stream_order)
             3'd0: begin
                 next_state = next_7;
                 bits = bits_7;
-                mask = 31'h0000_007F;
             end
             3'd1: begin
                 next_state = next_9;
                 bits = bits_9;
-                mask = 31'h0000_01FF;
             end
             3'd2: begin
                 next_state = next_11;
                 bits = bits_11;
-                mask = 31'h0000_07FF;
             end
             3'd3: begin
                 next_state = next_13;
                 bits = bits_13;
-                mask = 31'h0000_1FFF;
             end
             3'd4: begin
                 next_state = next_15;
                 bits = bits_15;
-                mask = 31'h0000_7FFF;
             end
             3'd5: begin
                 next_state = next_20;
                 bits = bits_20;
-                mask = 31'h000F_FFFF;
             end
             3'd6: begin
                 next_state = next_23;
                 bits = bits_23;
-                mask = 31'h007F_FFFF;
             end
             default: begin
                 next_state = next_31;
                 bits = bits_31;
-                mask = 31'h7FFF_FFFF;
             end
         endcase
     end
 
     // SEED
+    always @(*) begin
+        case (order)
+            3'd0:    mask = 31'h0000_007F;
+            3'd1:    mask = 31'h0000_01FF;
+            3'd2:    mask = 31'h0000_07FF;
+            3'd3:    mask = 31'h0000_1FFF;
+            3'd4:    mask = 31'h0000_7FFF;
+            3'd5:    mask = 31'h000F_FFFF;
+            3'd6:    mask = 31'h007F_FFFF;
+            default: mask = 31'h7FFF_FFFF;
+        endcase
+    end
+
     wire [30:0] seed_masked;
     wire [30:0] seed_load;
 
@@ -126,9 +134,11 @@ module ppg_prbs (
     always @(posedge prbs_clk) begin
         if (!rst_n) begin
             state <= {31{1'b1}};
+            stream_order <= 3'd0;
             symbols <= 8'd0;
         end else if (restart) begin
             state <= seed_load;
+            stream_order <= order;
         end else if (advance) begin
             state <= next_state;
             symbols <= group;

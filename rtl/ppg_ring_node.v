@@ -284,6 +284,7 @@ module ppg_ring_node #(
         .clear_held       (clear_held),
         .clearing         (),
         .loaded_ring      (loaded_ring),
+        .ring_running     (),
         .hold_acknowledge (1'b0),
         .load_next        (),
         .load             (),

@@ -50,6 +50,7 @@ module ppg_top_regs (
     wire        clear_held;
     wire        clearing;
     wire        loaded_ring;
+    wire        ring_running;
     wire        status_copied;
     wire        load_next;
     wire        load;
@@ -230,6 +231,7 @@ module ppg_top_regs (
         .clear_held       (clear_held),
         .clearing         (clearing),
         .loaded_ring      (loaded_ring),
+        .ring_running     (ring_running),
         .hold_acknowledge (load_valid),
         .load_next        (load_next),
         .load             (load),
@@ -266,8 +268,11 @@ module ppg_top_regs (
         load_command <= load_next & command_load;
     end
 
+    // A load taken by the core stays pending through a reset of the core
+    // alone and is written once the lanes leave it, since its access may
+    // already be answered. Only both resets together drop it.
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n && !ring_running)
             load_valid <= 1'b0;
         else if (load_command)
             load_valid <= 1'b1;
@@ -276,7 +281,7 @@ module ppg_top_regs (
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n && !ring_running) begin
             load_lane <= 3'd0;
             load_address <= 8'd0;
             load_data <= 64'd0;

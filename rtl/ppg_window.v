@@ -38,19 +38,20 @@ module ppg_window (
     wire      command = input_sync & ~input_valid;
     wire      flush = command_start_q | command_stop_q;
 
+    // The input register has no reset. It holds the port's previous cycle,
+    // whose rst_n the registered reset carries in the same cycle, so a
+    // command is ignored exactly while rst_n is asserted at the port.
     always @(posedge clk) begin
         input_data <= sym_data;
+        input_valid <= sym_valid;
+        input_sync <= sym_sync;
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            input_valid <= 1'b0;
-            input_sync <= 1'b0;
             command_start_q <= 1'b0;
             command_stop_q <= 1'b0;
         end else begin
-            input_valid <= sym_valid;
-            input_sync <= sym_sync;
             command_start_q <= command & (input_data == 8'h01);
             command_stop_q <= command & (input_data == 8'h00);
         end

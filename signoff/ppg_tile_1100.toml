@@ -93,8 +93,8 @@ reason = "the tile's registers need only scan_en; scan_mode stays on the tester 
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.u_hold.request", "u_ring_node.u_hold.acknowledge", "u_ring_node.u_hold.core_loaded", "u_ring_node.u_snapshot.acknowledge", "u_ring_node.u_snapshot.answer"]
-reason = "request, acknowledge, reload and snapshot toggles, each into a two-stage synchronizer"
+from = ["u_ring_node.u_hold.request", "u_ring_node.u_hold.acknowledge", "u_ring_node.u_hold.core_loaded", "u_ring_node.u_hold.ring_released", "u_ring_node.u_snapshot.acknowledge", "u_ring_node.u_snapshot.answer"]
+reason = "request, acknowledge, reload and snapshot toggles, and the ring reset's release into the core domain, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"

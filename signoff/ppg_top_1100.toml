@@ -67,8 +67,8 @@ reason = "a lockup latch ends the top's segment of each scan chain, transparent 
 # Crossings inside the tiles are judged by the tile's own sign-off.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_top_regs.u_hold.request", "u_top_regs.u_hold.acknowledge", "u_top_regs.u_hold.core_loaded", "u_top_regs.u_snapshot.acknowledge", "u_top_regs.u_snapshot.answer"]
-reason = "request, acknowledge, reload and snapshot toggles, each into a two-stage synchronizer"
+from = ["u_top_regs.u_hold.request", "u_top_regs.u_hold.acknowledge", "u_top_regs.u_hold.core_loaded", "u_top_regs.u_hold.ring_released", "u_top_regs.u_snapshot.acknowledge", "u_top_regs.u_snapshot.answer"]
+reason = "request, acknowledge, reload and snapshot toggles, and the ring reset's release into the core domain, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
