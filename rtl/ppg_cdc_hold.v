@@ -153,8 +153,12 @@ module ppg_cdc_hold #(
             acknowledge <= request_seen;
     end
 
+    // The core copies keep their values through a reset of the core alone,
+    // so a lane started in the first cycles after it plays the held values
+    // before the reload has repeated them. Both resets together give them
+    // their reset values.
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n && !ring_running)
             core_copy <= RESET_VALUE;
         else if (load)
             core_copy <= held;
