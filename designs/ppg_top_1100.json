@@ -107,7 +107,11 @@
       "+test=prbs",
       "+test=jitter",
       "+test=requests",
-      "+test=enables"
+      "+test=enables",
+      "+test=prbs_order",
+      "+test=start_after_reset",
+      "+test=load_at_reset",
+      "+test=start_at_reset"
     ]
   },
   "macros": [

@@ -660,6 +660,8 @@ module ppg_tb;
   int            both_markers [8];
   int            idle_grace [8];
   bit            old_stream_over [8];
+  bit            drop_on_mismatch [8];     // the test reports a mismatch itself
+  longint        mismatch_cycle [8] = '{8{-1}};
   int            model_slips [8][$];
   bit            model_clamp [8][$];
 
@@ -733,6 +735,11 @@ module ppg_tb;
     if (kept.size() == 0) begin
       fail($sformatf("lane %0d sample cycle %0d: expected %s, seen %016h marker %b", lane, sample_index[lane],
                      show_expected(candidates[lane][0]), seen, seen_marker));
+      // Dropped at the first mismatch, so that its test reports the case once
+      if (drop_on_mismatch[lane] && mismatch_cycle[lane] < 0) begin
+        mismatch_cycle[lane] = sample_index[lane];
+        lane_state[lane] = LANE_FREE;
+      end
     end else begin
       candidates[lane] = kept;
     end
@@ -968,7 +975,8 @@ module ppg_tb;
   task automatic wait_playing(bit [7:0] lanes);
     int waited = 0;
     for (int lane = 0; lane < 8; lane++) begin
-      while (lanes[lane] && lane_state[lane] != LANE_PLAYING && waited < 5000) begin
+      // A lane dropped at a mismatch has started too
+      while (lanes[lane] && lane_state[lane] != LANE_PLAYING && mismatch_cycle[lane] < 0 && waited < 5000) begin
         @(posedge clk);
         waited++;
       end
@@ -2367,6 +2375,427 @@ module ppg_tb;
     stop_lanes(8'(1 << lane));
   endtask
 
+  // LANES TAKEN OFF THE SCOREBOARD
+  task automatic stop_lane(int lane);
+    stop_lanes(8'(1 << lane));
+    if (lane_state[lane] == LANE_FREE) begin
+      wait_cycles(40);
+      lane_state[lane] = LANE_IDLE;
+      idle_grace[lane] = 0;
+    end
+  endtask
+
+  // Core reset from the clk falling edge nearest a moment
+  task automatic pulse_core_reset_at(realtime moment, int cycles, output realtime fall);
+    while ($realtime + 1.5 * clock_period <= moment) begin
+      @(negedge clk);
+    end
+    assert_core_reset();
+    fall = $realtime;
+    repeat (cycles - 1) @(negedge clk);
+    release_core_reset();
+  endtask
+
+  // The master and each tile node delay a byte by one ring cycle, so the
+  // top's node samples byte 5 of a frame taken whole 14 ring cycles after
+  // the master took byte 0.
+  task automatic wait_byte5_time(ring_request request, output realtime arrival);
+    while (request.taken_time == 0.0) begin
+      @(posedge ring_clk);
+    end
+    arrival = request.taken_time + 14.0 * ring_period;
+  endtask
+
+  function automatic bit taken_whole(ring_request request);
+    return request.last_byte_time - request.taken_time < 6.5 * ring_period;
+  endfunction
+
+  function automatic string fall_text(real lead);
+    return $sformatf("rst_n falling %0.2f ns %s byte 5 at the top's node", (lead < 0.0) ? -lead : lead,
+                     (lead < 0.0) ? "after" : "before");
+  endfunction
+
+  // PRBS ORDER TAKEN AT START
+  task automatic test_prbs_order();
+    int     lane = 3;
+    int     other = 6;
+    longint written;
+    watchdog_ns = 20000.0;
+    bring_up(2.63);
+    drop_on_mismatch[lane] = 1;
+    drop_on_mismatch[other] = 1;
+
+    // SOURCE written while the lane plays
+    void'(post(lane_position(lane), 0, TILE_SOURCE, 32'h71));
+    void'(post(lane_position(lane), 0, TILE_STEP, {5'b0, step_of(3.0)}));
+    void'(post(lane_position(lane), 0, TILE_PRBS_SEED, 32'h2468_ACE1));
+    drain();
+    start_lanes(8'(1 << lane));
+    wait_playing(8'(1 << lane));
+    wait_cycles(300);
+    write_register(lane_position(lane), TILE_SOURCE, 32'h01);
+    written = sample_index[lane];
+    wait_cycles(300);
+    if (mismatch_cycle[lane] >= 0) begin
+      fail($sformatf("lane %0d: SOURCE written with order PRBS7 while PRBS31 played changed the stream at sample cycle %0d",
+                     lane, mismatch_cycle[lane]));
+    end else begin
+      $display("lane %0d: PRBS31 checked to sample cycle %0d, SOURCE answered at sample cycle %0d", lane,
+               sample_index[lane], written);
+    end
+    stop_lane(lane);
+    expect_register(lane_position(lane), TILE_SOURCE, 32'h01);
+
+    // Ring reset alone under the stream. STEP and LEVELS keep their reset
+    // values, so the reload changes only SOURCE and the seed.
+    void'(post(lane_position(other), 0, TILE_SOURCE, 32'h71));
+    void'(post(lane_position(other), 0, TILE_PRBS_SEED, 32'h1357_9BDF));
+    drain();
+    start_lanes(8'(1 << other));
+    wait_playing(8'(1 << other));
+    wait_cycles(300);
+    pulse_ring_reset(3);
+    reset_shadows(1);
+    wait_ready(200);
+    // Wait for the reload
+    expect_register(lane_position(other), TILE_SOURCE, 32'h00);
+    written = sample_index[other];
+    wait_cycles(300);
+    if (mismatch_cycle[other] >= 0) begin
+      fail($sformatf("lane %0d: the reload after a ring reset alone changed the running PRBS31 stream at sample cycle %0d",
+                     other, mismatch_cycle[other]));
+    end else begin
+      $display("lane %0d: PRBS31 checked to sample cycle %0d, reloaded before sample cycle %0d", other,
+               sample_index[other], written);
+    end
+    stop_lane(other);
+  endtask
+
+  // SYMBOL PORT DRIVEN AT THE TILE
+  // The sequencer cannot send a start in the first cycle after rst_n, so
+  // the tile's port is forced, and each credit is answered four cycles later
+  // with the next group of the pattern.
+  bit         port_driver_on = 0;
+  bit         port_answering = 0;
+  logic [7:0] port_data = '0;
+  logic       port_valid = 0;
+  logic       port_sync = 0;
+  logic [7:0] port_command = 8'h00;
+  longint     port_command_cycle = -1;
+  longint     port_credit_cycles [$];
+  longint     port_first_credit = -1;
+  int         port_group = 0;
+  bit [1:0]   port_pattern [$];
+
+  always @(posedge clk) begin : port_credit_monitor
+    longint cycle;
+    cycle = edge_of($realtime);
+    // Credits in the command's cycle and the two after it belong to the old stream
+    if (port_driver_on && port_answering && dut.u_lane0.sym_credit === 1'b1 && cycle > port_command_cycle + 2) begin
+      port_credit_cycles.push_back(cycle);
+      if (port_first_credit < 0) begin
+        port_first_credit = cycle;
+      end
+    end
+  end
+
+  always @(negedge clk) begin : port_sender
+    longint cycle;
+    int     position;
+    cycle = edge_of($realtime + clock_period / 4.0);
+    port_valid = 0;
+    port_sync = 0;
+    port_data = '0;
+    if (port_driver_on && cycle == port_command_cycle) begin
+      port_sync = 1;
+      port_data = port_command;
+      port_credit_cycles.delete();
+      port_answering = (port_command == 8'h01);
+    end else if (port_driver_on && port_credit_cycles.size() != 0 && port_credit_cycles[0] + 4 == cycle) begin
+      position = (4 * port_group) % port_pattern.size();
+      void'(port_credit_cycles.pop_front());
+      port_valid = 1;
+      port_sync = (position == 0);
+      for (int index = 0; index < 4; index++) begin
+        port_data[2 * index +: 2] = port_pattern[(position + index) % port_pattern.size()];
+      end
+      port_group++;
+    end
+  end
+
+  // START IN THE FIRST CYCLE AFTER RST_N
+  task automatic start_after_tile_reset(int delay, output longint marker_delay);
+    longint    command_cycle;
+    bit [31:0] status;
+    string     which = (delay == 0) ? "first" : "second";
+    marker_delay = -1;
+    port_command_cycle = -1;
+    port_first_credit = -1;
+    port_group = 0;
+    port_answering = 0;
+    port_driver_on = 1;
+    mismatch_cycle[0] = -1;
+    assert_core_reset();
+    wait_cycles(16);
+    release_core_reset();
+
+    // First port cycle with the tile's rst_n high
+    do begin
+      @(posedge clk);
+      #(clock_period / 4.0);
+    end while (dut.u_lane0.rst_n !== 1'b1);
+    command_cycle = edge_of($realtime) + 1 + delay;
+    port_command = 8'h01;
+    port_command_cycle = command_cycle;
+    arm_lane(0);
+    deadline_edge[0] = command_cycle + 200;
+
+    wait_cycles(150);
+    if (port_first_credit < 0) begin
+      fail($sformatf("lane 0: a start on the tile's symbol port in the %s cycle with its rst_n high was ignored (no sym_credit in 150 cycles)",
+                     which));
+    end else if (port_first_credit - command_cycle != 11) begin
+      fail($sformatf("lane 0: a start in the %s cycle with the tile's rst_n high gave its first sym_credit %0d cycles after the command, expected 11",
+                     which, port_first_credit - command_cycle));
+    end
+    if (lane_state[0] == LANE_PLAYING) begin
+      marker_delay = first_marker_edge[0] - command_cycle;
+    end else if (mismatch_cycle[0] < 0) begin
+      fail($sformatf("lane 0: no trigger marker on the DAC port after a start in the %s cycle with the tile's rst_n high", which));
+    end
+    if (mismatch_cycle[0] >= 0) begin
+      fail($sformatf("lane 0: after a start in the %s cycle with the tile's rst_n high the DAC port left the pattern at sample cycle %0d",
+                     which, mismatch_cycle[0]));
+    end
+    read_register(lane_position(0), TILE_STATUS, status);
+    if (status[1:0] !== 2'b01) begin
+      fail($sformatf("lane 0: STATUS reads 0x%0h after a start in the %s cycle with the tile's rst_n high, expected running without overrun",
+                     status, which));
+    end
+    $display("start in the %s cycle with the tile's rst_n high: first sym_credit %0d cycles after the command, trigger marker %0d cycles after it, %0d sample cycles checked, STATUS 0x%0h",
+             which, port_first_credit < 0 ? -1 : port_first_credit - command_cycle, marker_delay, checked[0], status);
+
+    // Stop through the port
+    port_command = 8'h00;
+    port_command_cycle = edge_now + 2;
+    if (lane_state[0] != LANE_IDLE && lane_state[0] != LANE_FREE) begin
+      lane_state[0] = LANE_STOPPING;
+      deadline_edge[0] = edge_now + 40;
+    end
+    wait_cycles(40);
+    lane_state[0] = LANE_IDLE;
+    port_driver_on = 0;
+  endtask
+
+  task automatic test_start_after_reset();
+    bit [1:0] symbols [$];
+    longint   marker_first;
+    longint   marker_second;
+    watchdog_ns = 20000.0;
+    bring_up(2.63);
+    drop_on_mismatch[0] = 1;
+
+    // Pattern for the scoreboard and the driver
+    random_symbols(symbols, 64);
+    load_pattern(0, symbols);
+    void'(post(TOP_POSITION, 0, TOP_LENGTH, 32'd64));
+    drain();
+    port_pattern = symbols;
+
+    force dut.u_lane0.sym_valid = port_valid;
+    force dut.u_lane0.sym_sync = port_sync;
+    force dut.u_lane0.sym_data = port_data;
+    start_after_tile_reset(0, marker_first);
+    start_after_tile_reset(1, marker_second);
+    release dut.u_lane0.sym_valid;
+    release dut.u_lane0.sym_sync;
+    release dut.u_lane0.sym_data;
+    if (marker_first >= 0 && marker_second >= 0 && marker_first != marker_second) begin
+      fail($sformatf("lane 0: trigger marker %0d cycles after a start in the first cycle after rst_n, %0d after one in the second",
+                     marker_first, marker_second));
+    end
+    expect_register(TOP_POSITION, TOP_STATUS, 32'h0, 32'hFF);
+  endtask
+
+  // LOAD ANSWERED NEAR A CORE RESET
+  task automatic test_load_at_reset();
+    int          lane = 6;
+    bit [1:0]    symbols [$];
+    real         done_lead = -1000.0;        // earliest fall of rst_n answered done
+    real         refused_lead = 1000.0;      // latest fall of rst_n refused
+    int          refused_count = 0;
+    int          done_count = 0;
+    watchdog_ns = 80000.0;
+    bring_up(10.0);
+    drop_on_mismatch[lane] = 1;
+
+    random_symbols(symbols, 64);
+    load_pattern(lane, symbols);
+    void'(post(TOP_POSITION, 0, TOP_LENGTH + 8'(lane), 32'd64));
+    drain();
+    start_lanes(8'(1 << lane));
+    wait_playing(8'(1 << lane));
+    wait_cycles(40);
+    stop_lanes(8'(1 << lane));
+
+    // rst_n falls from 38 ns before byte 5 reaches the node to 2 ns after
+    for (int trial = 0; trial < 41; trial++) begin
+      real         lead = 38.0 - real'(trial);
+      int          hold = 12 + (trial * 11) % 29;
+      int          word = trial % 2;
+      logic [63:0] value = {$urandom, $urandom};
+      int          writes_before = write_time[lane].size();
+      int          writes;
+      logic [63:0] kept = shadow_word[lane][word];
+      ring_request command;
+      realtime     arrival;
+      realtime     fall;
+      string       outcome;
+      void'(post(TOP_POSITION, 0, TOP_LOAD_DATA_LOW, value[31:0]));
+      void'(post(TOP_POSITION, 0, TOP_LOAD_DATA_HIGH, value[63:32]));
+      command = post_unchecked(TOP_POSITION, 0, TOP_LOAD_COMMAND, {21'b0, 3'(lane), 8'(word)});
+      wait_byte5_time(command, arrival);
+      pulse_core_reset_at(arrival - lead, hold, fall);
+      wait_request(command);
+      wait_ready(200);
+      wait_cycles(50);
+      lead = arrival - fall;
+      if (!taken_whole(command)) begin
+        fail("load command: its bytes were not taken back to back");
+      end
+
+      writes = write_time[lane].size() - writes_before;
+      if (command.status() == STATUS_DONE) begin
+        outcome = "done";
+        done_count++;
+        done_lead = (lead > done_lead) ? lead : done_lead;
+        if (writes != 1 || write_address[lane][writes_before] != word || write_data[lane][writes_before] !== value) begin
+          fail($sformatf("load answered done with %s: %0d SRAM writes, expected word %0d written once", fall_text(lead),
+                         writes, word));
+        end
+      end else if (command.status() == STATUS_REFUSED) begin
+        outcome = "refused";
+        refused_count++;
+        refused_lead = (lead < refused_lead) ? lead : refused_lead;
+        if (writes != 0) begin
+          fail($sformatf("load refused with %s: %0d SRAM writes", fall_text(lead), writes));
+        end
+      end else begin
+        outcome = $sformatf("status %02h", command.status());
+        fail($sformatf("load with %s came back with status %02h", fall_text(lead), command.status()));
+      end
+
+      // Word played at the next start
+      mismatch_cycle[lane] = -1;
+      start_lanes(8'(1 << lane));
+      wait_playing(8'(1 << lane));
+      wait_cycles(40);
+      if (mismatch_cycle[lane] >= 0) begin
+        fail($sformatf("load %s with %s: the next start does not play the %s word %0d", outcome, fall_text(lead),
+                       outcome == "done" ? "new" : "old", word));
+      end
+      stop_lane(lane);
+      $display("%s, low %2d cycles: load of word %0d %s, %0d SRAM writes", fall_text(lead), hold, word, outcome, writes);
+
+      // The model follows what the SRAM holds, so a lost or stray write fails one trial only
+      shadow_word[lane][word] = (writes != 0) ? write_data[lane][write_time[lane].size() - 1] : kept;
+    end
+    $display("loads done up to %s, refused from %s (%0d done, %0d refused)", fall_text(done_lead),
+             fall_text(refused_lead), done_count, refused_count);
+  endtask
+
+  // START ANSWERED NEAR A CORE RESET
+  // The lane is armed at the fall of rst_n, so the scoreboard compares every
+  // sample cycle from the first trigger marker with the configured model.
+  real start_lead_ns [10] = '{5.0, 3.0, 9.0, 14.0, 20.0, 27.0, 33.0, 4.0, 8.0, 16.0};   // fall before byte 5
+  int  start_hold_cycles [10] = '{20, 12, 39, 31, 16, 25, 12, 1, 6, 12};
+
+  task automatic test_start_at_reset();
+    int       lane = 1;
+    bit [1:0] symbols [$];
+    watchdog_ns = 40000.0;
+    bring_up(10.0);
+    drop_on_mismatch[lane] = 1;
+
+    random_symbols(symbols, 64);
+    load_pattern(lane, symbols);
+    void'(post(TOP_POSITION, 0, TOP_LENGTH + 8'(lane), 32'd64));
+    void'(post(TOP_POSITION, 0, TOP_LANE_ENABLE, 32'(1 << lane)));
+    void'(post(lane_position(lane), 0, TILE_STEP, 32'h2BF_BAEF));
+    void'(post(lane_position(lane), 0, TILE_LEVELS, 32'h5B47_E85E));
+    drain();
+
+    // Reference start
+    start_lanes(8'(1 << lane));
+    wait_playing(8'(1 << lane));
+    wait_cycles(100);
+    if (mismatch_cycle[lane] >= 0) begin
+      fail($sformatf("lane %0d: a normal start does not play the configured stream (sample cycle %0d)", lane,
+                     mismatch_cycle[lane]));
+    end
+    stop_lane(lane);
+
+    foreach (start_lead_ns[trial]) begin
+      ring_request start;
+      realtime     arrival;
+      realtime     fall;
+      longint      release_cycle;
+      int          waited = 0;
+      real         lead;
+      mismatch_cycle[lane] = -1;
+      start = post_unchecked(TOP_POSITION, 0, TOP_CONTROL, CONTROL_START);
+      wait_byte5_time(start, arrival);
+      fork
+        pulse_core_reset_at(arrival - start_lead_ns[trial], start_hold_cycles[trial], fall);
+        begin
+          // Lane armed at the fall
+          @(negedge rst_n);
+          #(clock_period / 4.0);
+          arm_lane(lane);
+        end
+      join
+      release_cycle = edge_of($realtime + clock_period / 4.0);
+      lead = arrival - fall;
+      wait_request(start);
+      wait_ready(200);
+      if (!taken_whole(start)) begin
+        fail("start: its bytes were not taken back to back");
+      end
+
+      if (start.status() == STATUS_DONE) begin
+        while (lane_state[lane] == LANE_ARMED && waited < 300) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (lane_state[lane] == LANE_ARMED) begin
+          fail($sformatf("lane %0d: start answered done with %s, low %0d cycles, but the lane never played", lane,
+                         fall_text(lead), start_hold_cycles[trial]));
+          lane_state[lane] = LANE_IDLE;
+        end else begin
+          wait_cycles(80);
+          if (mismatch_cycle[lane] >= 0) begin
+            fail($sformatf("lane %0d: start answered done with %s, low %0d cycles: the stream differs from its configuration at sample cycle %0d",
+                           lane, fall_text(lead), start_hold_cycles[trial], mismatch_cycle[lane]));
+          end
+          $display("%s, low %2d cycles: start done, first sample cycle %0d cycles after the first edge with rst_n high, %0d sample cycles checked",
+                   fall_text(lead), start_hold_cycles[trial], first_marker_edge[lane] - release_cycle, checked[lane]);
+          stop_lane(lane);
+        end
+      end else if (start.status() == STATUS_REFUSED) begin
+        wait_cycles(300);
+        if (lane_state[lane] != LANE_ARMED) begin
+          fail($sformatf("lane %0d: start refused with %s, but the lane played", lane, fall_text(lead)));
+          stop_lane(lane);
+        end
+        lane_state[lane] = LANE_IDLE;
+        $display("%s, low %2d cycles: start refused, lane idle", fall_text(lead), start_hold_cycles[trial]);
+      end else begin
+        fail($sformatf("start with %s came back with status %02h", fall_text(lead), start.status()));
+        stop_lane(lane);
+      end
+    end
+  endtask
+
   // RUN SELECTION
   initial begin
     if ($value$plusargs("period_ns=%f", clock_period)) begin
@@ -2379,19 +2808,23 @@ module ppg_tb;
     end
     $display("test %s, clk %0.3f ns", test_name, clock_period);
     case (test_name)
-      "workload":   test_workload();
-      "latency":    test_latency();
-      "shift":      test_shift();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "window":     test_window();
-      "slips":      test_slips();
-      "loops":      test_loops();
-      "prbs":       test_prbs();
-      "jitter":     test_jitter();
-      "enables":    test_enables();
-      "requests":   test_requests();
-      default:      fail($sformatf("no test named %s", test_name));
+      "workload":          test_workload();
+      "latency":           test_latency();
+      "shift":             test_shift();
+      "core_reset":        test_core_reset();
+      "ring_reset":        test_ring_reset();
+      "window":            test_window();
+      "slips":             test_slips();
+      "loops":             test_loops();
+      "prbs":              test_prbs();
+      "jitter":            test_jitter();
+      "enables":           test_enables();
+      "requests":          test_requests();
+      "prbs_order":        test_prbs_order();
+      "start_after_reset": test_start_after_reset();
+      "load_at_reset":     test_load_at_reset();
+      "start_at_reset":    test_start_at_reset();
+      default:             fail($sformatf("no test named %s", test_name));
     endcase
     wait_cycles(10);
     end_run();
