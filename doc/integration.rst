@@ -62,7 +62,9 @@ means:
 
 - ``rst_n`` alone stops every lane and zeroes the DAC pins. The ring still
   passes frames, but a core register access is refused, and
-  ``host_in_ready`` is low from the end of the frame in progress. After the
+  ``host_in_ready`` is low from the end of the frame in progress. An access
+  that reaches its node within three ``ring_clk`` cycles after ``rst_n``
+  does is still answered done, and takes effect after the reset. After the
   release, each node reloads its core copies from the held copies before it
   takes a core access. Nothing written before is replayed.
 - ``ring_rst_n`` alone clears the held copies and any frame in flight, holds

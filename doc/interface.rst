@@ -53,9 +53,10 @@ four cycles later. Groups are numbered in the order received after a start.
 
 The tile acts on a command two cycles after it is on the port, so a credit in
 the command's cycle or the two cycles after it still belongs to the old stream
-and the sequencer ignores it. The first grant of the new stream comes later.
-Only the group that arrives exactly four cycles after a credit is taken; any
-other group while the lane runs is dropped and sets STATUS.overrun. While ``rst_n`` is asserted, and in idle, the tile ignores the
+and the sequencer ignores it. The first grant of the new stream comes 11 cycles
+after the command. Only the group that arrives exactly four cycles after a
+credit is taken; any other group while the lane runs is dropped and sets
+STATUS.overrun. While ``rst_n`` is asserted, and in idle, the tile ignores the
 port and ``sym_credit`` is low. A start in the same cycle as a slip decision
 wins: the slip is discarded with the rest of the stream state.
 
@@ -64,11 +65,15 @@ DAC port
 
 ``dac_data`` changes on every ``clk`` edge. Sample ``j`` of a cycle is in bits
 ``8j+7:8j`` as an 8-bit two's complement value. In idle and while ``rst_n`` is
-asserted the samples and markers are zero. After a stop command the port is
-zero from the fourth cycle after the command is on the symbol port. After a
-start while the lane plays, the samples before the new stream's first trigger
-marker are not defined. The DAC serializer takes the port
-with a budget of 0.4 ns after the clock.
+asserted the samples and markers are zero. Counting the ``clk`` edge that first
+samples ``rst_n`` low as edge 0, they are zero after edge 1 at the tile's
+``rst_n`` and after edge 3 at the top's, which passes ``rst_n`` through two
+more register stages. After a start from idle the port stays zero until the
+stream's first sample cycle. After a stop command the port is zero from the
+fourth cycle after the command is on the symbol port and carries the stream
+until then. After a start while the lane plays, the samples before the new
+stream's first trigger marker are not defined. The DAC serializer takes the
+port with a budget of 0.4 ns after the clock.
 
 Ring port
 ~~~~~~~~~
@@ -162,7 +167,8 @@ Address Name              Kind Fields                                           
 ======= ================= ==== ================================================ =============
 
 Kind R is a constant of the ring side. Writes to S and R registers, and to
-addresses not listed, set status bit 2 and change nothing.
+addresses not listed, set status bit 2 and change nothing, also while the core
+is in reset.
 
 Top registers
 -------------
@@ -183,11 +189,14 @@ Address Name              Kind Fields                                           
                                4 to 8192; other values refused
 ======= ================= ==== ================================================ =============
 
-Kind H is held in the ring domain only. A start (CONTROL[0]) reaches every
-enabled lane's sequencer in the same ``clk`` cycle, and each starts its tile.
-A start while a lane plays restarts it from pattern position 0. A stop ends play
-and returns the tile to idle. Writes to LOAD_DATA or LOAD_COMMAND while a load
-is pending are refused.
+Kind H is held in the ring domain only. LENGTH_N is taken at start. A start
+(CONTROL[0]) reaches every enabled lane's sequencer in the same ``clk`` cycle,
+and each starts its tile. Each lane's first sample cycle is on its DAC port 38
+``clk`` cycles after the cycle in which the top's node takes byte 5 of the
+start, or 39 where the crossing into ``clk`` resolves one edge late, on every
+lane alike. A start while a lane plays restarts it from pattern position 0. A
+stop ends play and returns the tile to idle. Writes to LOAD_DATA or
+LOAD_COMMAND while a load is pending are refused.
 
 Requests that meet
 ------------------
@@ -206,14 +215,23 @@ Two ring writes to one register                 They take effect in ring order. 
 A ring write while the core copy updates        Refused with status bit 1 until the transfer is
                                                 acknowledged; the held copy is unchanged.
 A ring access to a tile whose core is in reset  A core register access is refused (status bit 1)
-                                                and changes nothing. R registers are still read.
+                                                and changes nothing. One that arrives within three
+                                                ``ring_clk`` cycles after ``rst_n`` reaches the
+                                                node (four where its synchronizer resolves late)
+                                                is still answered done and takes effect after
+                                                the reset. In the bench test ``load_at_reset``
+                                                loads were answered done with ``rst_n`` falling
+                                                at the top's port up to 32.4 ns before byte 5
+                                                reached the top's node, and refused from 33.4 ns.
+                                                R registers are still read.
 ``sym_valid`` and ``sym_sync`` in one cycle     A group holding the pattern's first symbol; the
                                                 trigger marker follows it.
 A slip in the cycle of a start                  The start wins; the slip is not counted.
 A slip in the cycle of a trigger marker         Both markers are high in that cycle.
-``rst_n`` alone during a ring transfer          The frame passes; a core access is refused. The
-                                                held copies stay and are reloaded into the core
-                                                after the reset; nothing is replayed.
+``rst_n`` alone during a ring transfer          The frame passes. A core access is refused, or
+                                                answered done and performed after the reset as
+                                                above. The held copies stay and are reloaded into
+                                                the core after the reset; nothing is replayed.
 ``ring_rst_n`` alone during a core transfer     The frame in flight is lost. The core keeps running
                                                 on its copies until the reload after the reset
                                                 gives it the reset values.

@@ -81,11 +81,13 @@ Stream start and the symbol port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A lane starts when its sequencer sends a start command (``sym_sync`` high with
-``sym_valid`` low and ``sym_data`` = 8'h01). This is timeline cycle 0 of the
-tile. The tile clears its stream state (stream index, accumulator phase, slip
-offset, slip count, jitter source states, PRBS state when the PRBS is selected)
-and begins to grant groups. A stop command (``sym_data`` = 8'h00) returns the
-tile to idle, where it grants nothing and drives zero samples and markers.
+``sym_valid`` low and ``sym_data`` = 8'h01). Timeline cycle 0 of the tile is
+the 11th cycle after the cycle in which the command is on the port, in both
+source modes. The tile clears its stream state (stream index, accumulator
+phase, slip offset, slip count, jitter source states, PRBS state when the PRBS
+is selected) and begins to grant groups. A stop command (``sym_data`` = 8'h00)
+returns the tile to idle, where it grants nothing and drives zero samples and
+markers.
 
 The stream is numbered from symbol 0, the first symbol of the first group
 received after the start. A group is four symbols, with symbol ``4g+i`` in
@@ -169,14 +171,15 @@ and the last tap of sample 7, after adding the slip offset:
   one (the output drops a symbol).
 
 The new slip offset applies to the samples of this cycle and of every later
-one, so a displacement that stays one UI too far costs one slip and no more. The
-spacing between the pointer and the newest symbol is unchanged by a slip, and so
-is the accumulator's fraction. Each slip adds one to SLIP_COUNT (saturating at
-65,535) and raises ``dac_marker[1]`` for the cycle's samples. If the taps still
-lie outside the window after the slip, which needs a displacement change of
-more than one UI in a cycle at the window's edge, the cycle's eight samples are
-moved back inside the window by the excess without changing the slip offset,
-and STATUS.clamp is set. The slip of a clamp cycle still happens and is
+one, so a displacement that stays one UI too far costs one slip and no more.
+The spacing between the pointer and the newest symbol is unchanged by a slip,
+and so is the accumulator's fraction. Each slip adds one to SLIP_COUNT
+(saturating at 65,535), including slips of sample cycles that a stop keeps off
+the port, and raises ``dac_marker[1]`` for the cycle's samples. If the taps
+still lie outside the window after the slip, which needs a displacement change
+of more than one UI in a cycle at the window's edge, the cycle's eight samples
+are moved back inside the window by the excess without changing the slip
+offset, and STATUS.clamp is set. The slip of a clamp cycle still happens and is
 counted.
 
 The displacement range without slips follows from the tap reach
@@ -324,14 +327,17 @@ first symbol.
 Configuration while a lane runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-SOURCE, the PRBS order and the seed are taken at start. STEP, SSC_DEPTH and
-the SSC enable are written while the lane is stopped: a change while it runs
-takes effect within a few cycles, but groups already granted follow the old
-step, so the samples are not defined until the next start. The jitter
-amplitudes, SJ frequency, BUJ filter, the other enables and LEVELS may change
-while the lane runs. Each change takes effect a few cycles after the core copy
-updates, at a cycle that the ring does not fix, and the one or two sample
-cycles already in flight may mix old and new values.
+SOURCE, the PRBS order and the seed are taken at start. STEP, SSC_RATE,
+SSC_DEPTH and the SSC enable are written while the lane is stopped: a change
+while it runs takes effect within a few cycles, but groups already granted
+follow the old step, so the samples are not defined until the next start. The
+jitter amplitudes, SJ frequency, BUJ filter, the other enables and LEVELS may
+change while the lane runs, at a cycle that the ring does not fix. Counted from
+the edge at which the core copy takes a value, LEVELS reach the DAC port 6
+cycles later and the jitter settings 28 to 31 cycles later. An update of
+several registers at once mixes them for that long: the reload after a ring
+reset under a playing lane gives 22 sample cycles of new levels with the old
+displacement.
 
 Pipeline and latency
 --------------------
@@ -415,8 +421,13 @@ one has returned, and the ring side reads the snapshot on its toggle. No
 multi-bit value crosses through a synchronizer.
 
 A core register access is refused while the core side is in reset or has not
-yet reloaded after it. So is a write while the previous transfer is unacknowledged,
-and a LOAD_COMMAND while a load is pending.
+yet reloaded after it. So is a write while the previous transfer is
+unacknowledged, and a LOAD_COMMAND while a load is pending. The ring side sees
+a core reset through the synchronized loaded flag, three ``ring_clk`` cycles
+after ``rst_n`` reaches the node (four where the synchronizer resolves late),
+and a core access that arrives in that time is still answered done. The core
+side keeps its request through the reset and performs it once the reset ends,
+before the reload.
 
 Resets of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -424,23 +435,30 @@ Resets of one domain alone
 =========================== ======================================= ==================================
 Event                       Cleared                                 Kept
 =========================== ======================================= ==================================
-``rst_n`` alone             core copies, stream state, sequencers,  held copies, store and SRAM
-                            pending loads, status                   contents
+``rst_n`` alone             stream state, sequencers, status        held copies, core copies, store
+                                                                    and SRAM contents, transfers
+                                                                    answered done, which take effect
+                                                                    after the reset
 ``ring_rst_n`` alone        held copies, frames in flight,          core state and stream, until the
                             load buffer                             reload below
 After either reset ends     nothing; every node reloads all core    every held copy, which the core
                             copies from the held copies before it   copies take again; one-shot
-                            accepts a core access                   commands (start, stop, load) are
-                                                                    never replayed
+                            accepts a core access, at most 16       commands (start, stop, load) are
+                            ``ring_clk`` cycles after the release   never replayed
 =========================== ======================================= ==================================
 
-While either reset is asserted, the receiving side's edge register follows its
-synchronized toggle, so a reset of one domain alone never replays or invents a
-transfer. While ``rst_n`` is asserted the tile grants nothing, ignores the
-symbol port and drives zero samples, and ``host_in_ready`` is low from the end
-of the frame in progress. While ``ring_rst_n`` is asserted every ring output is
-low and ring input is ignored. After a ring reset alone the core copies take the
-reset values by the reload, so readback and behaviour always agree.
+While ``rst_n`` alone is asserted, the core side's edge register holds, so a
+request that arrives during the reset waits there and is performed once the
+reset ends. While both resets are asserted it follows its synchronized toggle,
+which gives it a value at power-up, and a request still waiting is dropped.
+Neither reset alone replays or invents a transfer. Because the core copies are
+kept, a lane started in the first cycles after ``rst_n`` plays the held
+configuration before the reload repeats it. While ``rst_n`` is asserted the
+tile grants nothing, ignores the symbol port and drives zero samples, and
+``host_in_ready`` is low from the end of the frame in progress. While
+``ring_rst_n`` is asserted every ring output is low and ring input is ignored.
+After a ring reset alone the core copies take the reset values by the reload,
+so readback and behaviour always agree.
 
 Behaviour by mode
 -----------------
