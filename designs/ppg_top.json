@@ -107,11 +107,7 @@
       "+test=prbs",
       "+test=jitter",
       "+test=requests",
-      "+test=enables",
-      "+test=prbs_order",
-      "+test=start_after_reset",
-      "+test=load_at_reset",
-      "+test=start_at_reset"
+      "+test=enables"
     ]
   },
   "macros": [

@@ -113,3 +113,11 @@ reason = "the core holds the status snapshot until the ring side has copied it o
 [power]
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+
+# TILE PORT BENCH
+# The tile alone, so that its symbol port can be driven in the first cycle
+# after rst_n, which the top's sequencers never do
+[[extra_bench]]
+top = "ppg_tile_port_tb"
+files = ["tb/ppg_tile_port_tb.sv"]
+plusargs = ["+test=start_after_reset"]

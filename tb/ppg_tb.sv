@@ -2420,7 +2420,7 @@ module ppg_tb;
     int     lane = 3;
     int     other = 6;
     longint written;
-    watchdog_ns = 20000.0;
+    watchdog_ns = $realtime + 20000.0;
     bring_up(2.63);
     drop_on_mismatch[lane] = 1;
     drop_on_mismatch[other] = 1;
@@ -2471,152 +2471,6 @@ module ppg_tb;
     stop_lane(other);
   endtask
 
-  // SYMBOL PORT DRIVEN AT THE TILE
-  // The sequencer cannot send a start in the first cycle after rst_n, so
-  // the tile's port is forced, and each credit is answered four cycles later
-  // with the next group of the pattern.
-  bit         port_driver_on = 0;
-  bit         port_answering = 0;
-  logic [7:0] port_data = '0;
-  logic       port_valid = 0;
-  logic       port_sync = 0;
-  logic [7:0] port_command = 8'h00;
-  longint     port_command_cycle = -1;
-  longint     port_credit_cycles [$];
-  longint     port_first_credit = -1;
-  int         port_group = 0;
-  bit [1:0]   port_pattern [$];
-
-  always @(posedge clk) begin : port_credit_monitor
-    longint cycle;
-    cycle = edge_of($realtime);
-    // Credits in the command's cycle and the two after it belong to the old stream
-    if (port_driver_on && port_answering && dut.u_lane0.sym_credit === 1'b1 && cycle > port_command_cycle + 2) begin
-      port_credit_cycles.push_back(cycle);
-      if (port_first_credit < 0) begin
-        port_first_credit = cycle;
-      end
-    end
-  end
-
-  always @(negedge clk) begin : port_sender
-    longint cycle;
-    int     position;
-    cycle = edge_of($realtime + clock_period / 4.0);
-    port_valid = 0;
-    port_sync = 0;
-    port_data = '0;
-    if (port_driver_on && cycle == port_command_cycle) begin
-      port_sync = 1;
-      port_data = port_command;
-      port_credit_cycles.delete();
-      port_answering = (port_command == 8'h01);
-    end else if (port_driver_on && port_credit_cycles.size() != 0 && port_credit_cycles[0] + 4 == cycle) begin
-      position = (4 * port_group) % port_pattern.size();
-      void'(port_credit_cycles.pop_front());
-      port_valid = 1;
-      port_sync = (position == 0);
-      for (int index = 0; index < 4; index++) begin
-        port_data[2 * index +: 2] = port_pattern[(position + index) % port_pattern.size()];
-      end
-      port_group++;
-    end
-  end
-
-  // START IN THE FIRST CYCLE AFTER RST_N
-  task automatic start_after_tile_reset(int delay, output longint marker_delay);
-    longint    command_cycle;
-    bit [31:0] status;
-    string     which = (delay == 0) ? "first" : "second";
-    marker_delay = -1;
-    port_command_cycle = -1;
-    port_first_credit = -1;
-    port_group = 0;
-    port_answering = 0;
-    port_driver_on = 1;
-    mismatch_cycle[0] = -1;
-    assert_core_reset();
-    wait_cycles(16);
-    release_core_reset();
-
-    // First port cycle with the tile's rst_n high
-    do begin
-      @(posedge clk);
-      #(clock_period / 4.0);
-    end while (dut.u_lane0.rst_n !== 1'b1);
-    command_cycle = edge_of($realtime) + 1 + delay;
-    port_command = 8'h01;
-    port_command_cycle = command_cycle;
-    arm_lane(0);
-    deadline_edge[0] = command_cycle + 200;
-
-    wait_cycles(150);
-    if (port_first_credit < 0) begin
-      fail($sformatf("lane 0: a start on the tile's symbol port in the %s cycle with its rst_n high was ignored (no sym_credit in 150 cycles)",
-                     which));
-    end else if (port_first_credit - command_cycle != 11) begin
-      fail($sformatf("lane 0: a start in the %s cycle with the tile's rst_n high gave its first sym_credit %0d cycles after the command, expected 11",
-                     which, port_first_credit - command_cycle));
-    end
-    if (lane_state[0] == LANE_PLAYING) begin
-      marker_delay = first_marker_edge[0] - command_cycle;
-    end else if (mismatch_cycle[0] < 0) begin
-      fail($sformatf("lane 0: no trigger marker on the DAC port after a start in the %s cycle with the tile's rst_n high", which));
-    end
-    if (mismatch_cycle[0] >= 0) begin
-      fail($sformatf("lane 0: after a start in the %s cycle with the tile's rst_n high the DAC port left the pattern at sample cycle %0d",
-                     which, mismatch_cycle[0]));
-    end
-    read_register(lane_position(0), TILE_STATUS, status);
-    if (status[1:0] !== 2'b01) begin
-      fail($sformatf("lane 0: STATUS reads 0x%0h after a start in the %s cycle with the tile's rst_n high, expected running without overrun",
-                     status, which));
-    end
-    $display("start in the %s cycle with the tile's rst_n high: first sym_credit %0d cycles after the command, trigger marker %0d cycles after it, %0d sample cycles checked, STATUS 0x%0h",
-             which, port_first_credit < 0 ? -1 : port_first_credit - command_cycle, marker_delay, checked[0], status);
-
-    // Stop through the port
-    port_command = 8'h00;
-    port_command_cycle = edge_now + 2;
-    if (lane_state[0] != LANE_IDLE && lane_state[0] != LANE_FREE) begin
-      lane_state[0] = LANE_STOPPING;
-      deadline_edge[0] = edge_now + 40;
-    end
-    wait_cycles(40);
-    lane_state[0] = LANE_IDLE;
-    port_driver_on = 0;
-  endtask
-
-  task automatic test_start_after_reset();
-    bit [1:0] symbols [$];
-    longint   marker_first;
-    longint   marker_second;
-    watchdog_ns = 20000.0;
-    bring_up(2.63);
-    drop_on_mismatch[0] = 1;
-
-    // Pattern for the scoreboard and the driver
-    random_symbols(symbols, 64);
-    load_pattern(0, symbols);
-    void'(post(TOP_POSITION, 0, TOP_LENGTH, 32'd64));
-    drain();
-    port_pattern = symbols;
-
-    force dut.u_lane0.sym_valid = port_valid;
-    force dut.u_lane0.sym_sync = port_sync;
-    force dut.u_lane0.sym_data = port_data;
-    start_after_tile_reset(0, marker_first);
-    start_after_tile_reset(1, marker_second);
-    release dut.u_lane0.sym_valid;
-    release dut.u_lane0.sym_sync;
-    release dut.u_lane0.sym_data;
-    if (marker_first >= 0 && marker_second >= 0 && marker_first != marker_second) begin
-      fail($sformatf("lane 0: trigger marker %0d cycles after a start in the first cycle after rst_n, %0d after one in the second",
-                     marker_first, marker_second));
-    end
-    expect_register(TOP_POSITION, TOP_STATUS, 32'h0, 32'hFF);
-  endtask
-
   // LOAD ANSWERED NEAR A CORE RESET
   task automatic test_load_at_reset();
     int          lane = 6;
@@ -2625,7 +2479,9 @@ module ppg_tb;
     real         refused_lead = 1000.0;      // latest fall of rst_n refused
     int          refused_count = 0;
     int          done_count = 0;
-    watchdog_ns = 80000.0;
+    watchdog_ns = $realtime + 80000.0;
+    // Frames whole, so that byte 5 reaches the node at a known edge
+    tx_gap_percent = 0;
     bring_up(10.0);
     drop_on_mismatch[lane] = 1;
 
@@ -2713,7 +2569,9 @@ module ppg_tb;
   task automatic test_start_at_reset();
     int       lane = 1;
     bit [1:0] symbols [$];
-    watchdog_ns = 40000.0;
+    watchdog_ns = $realtime + 40000.0;
+    // Frames whole, so that byte 5 reaches the node at a known edge
+    tx_gap_percent = 0;
     bring_up(10.0);
     drop_on_mismatch[lane] = 1;
 
@@ -2811,17 +2669,25 @@ module ppg_tb;
       "workload":          test_workload();
       "latency":           test_latency();
       "shift":             test_shift();
-      "core_reset":        test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_start_at_reset();
+      end
       "ring_reset":        test_ring_reset();
       "window":            test_window();
       "slips":             test_slips();
       "loops":             test_loops();
-      "prbs":              test_prbs();
+      "prbs": begin
+        test_prbs();
+        test_prbs_order();
+      end
       "jitter":            test_jitter();
       "enables":           test_enables();
-      "requests":          test_requests();
+      "requests": begin
+        test_requests();
+        test_load_at_reset();
+      end
       "prbs_order":        test_prbs_order();
-      "start_after_reset": test_start_after_reset();
       "load_at_reset":     test_load_at_reset();
       "start_at_reset":    test_start_at_reset();
       default:             fail($sformatf("no test named %s", test_name));
