@@ -6,19 +6,19 @@ ppg_tile,bench_shift_from_ns,167.1
 ppg_tile,bench_shift_to_ns,82084.6
 ppg_tile,bench_workload_from_ns,6469.5
 ppg_tile,bench_workload_to_ns,9469.5
-ppg_tile,cell_area_um2,3569.24
+ppg_tile,cell_area_um2,3579.49
 ppg_tile,core_area_um2,7982.84
 ppg_tile,die_area_um2,8398.08
-ppg_tile,excepted_endpoints,1076
+ppg_tile,excepted_endpoints,1112
 ppg_tile,exceptions,13
-ppg_tile,hold_slack_ns,0.011992
+ppg_tile,hold_slack_ns,0.010224
 ppg_tile,max_delays_ns,1
 ppg_tile,period_ns,1
-ppg_tile,power_mw,13.588
-ppg_tile,setup_slack_ns,0.026292
-ppg_tile,synth_cells,21430
-ppg_tile,timed_endpoints,28083
-ppg_tile,wire_length_um,97337.9
+ppg_tile,power_mw,13.5333
+ppg_tile,setup_slack_ns,0.047814
+ppg_tile,synth_cells,21581
+ppg_tile,timed_endpoints,28119
+ppg_tile,wire_length_um,98927.8
 ppg_tile_1100,bench_dac_samples_per_cycle,8
 ppg_tile_1100,bench_lane_latency_spread_cycles,0
 ppg_tile_1100,bench_read_to_dac_cycles,20
