@@ -26,19 +26,19 @@ ppg_tile_1100,bench_shift_from_ns,161.8
 ppg_tile_1100,bench_shift_to_ns,82079.3
 ppg_tile_1100,bench_workload_from_ns,6451.8
 ppg_tile_1100,bench_workload_to_ns,9175.8
-ppg_tile_1100,cell_area_um2,3604.16
+ppg_tile_1100,cell_area_um2,3637.96
 ppg_tile_1100,core_area_um2,7982.84
 ppg_tile_1100,die_area_um2,8398.08
-ppg_tile_1100,excepted_endpoints,1108
+ppg_tile_1100,excepted_endpoints,1136
 ppg_tile_1100,exceptions,13
-ppg_tile_1100,hold_slack_ns,0.012167
+ppg_tile_1100,hold_slack_ns,0.010695
 ppg_tile_1100,max_delays_ns,0.908
 ppg_tile_1100,period_ns,0.908
-ppg_tile_1100,power_mw,14.8711
-ppg_tile_1100,setup_slack_ns,0.018471
-ppg_tile_1100,synth_cells,21710
-ppg_tile_1100,timed_endpoints,28083
-ppg_tile_1100,wire_length_um,99370.6
+ppg_tile_1100,power_mw,15.0515
+ppg_tile_1100,setup_slack_ns,0.035007
+ppg_tile_1100,synth_cells,21993
+ppg_tile_1100,timed_endpoints,28119
+ppg_tile_1100,wire_length_um,98338.8
 ppg_top,bench_dac_samples_per_cycle,8
 ppg_top,bench_lane_latency_spread_cycles,0
 ppg_top,bench_read_to_dac_cycles,20
