@@ -83,9 +83,12 @@ from = ["u_top_regs.u_snapshot.snapshot"]
 to = ["u_top_regs.u_snapshot.status_ring"]
 reason = "the core holds the status snapshot until the ring side has copied it on the edge of the synchronized answer toggle"
 
+# The chains are stitched by location, so the ring registers that end the
+# top's segments follow the layout: the output registers of the ring master
+# and of the top's node.
 [[crossing]]
 scheme = "other"
-from = ["u_ring_master.host_out_data", "u_ring_master.host_in_ready", "u_top_regs.u_port.ring_out_data"]
+from = ["u_ring_master.host_out_*", "u_top_regs.u_port.ring_out_*"]
 to = ["u_lockup*.u_latch"]
 reason = "scan path only: the lockup latch passes shift data from the last ring register of the top's segment, and its output reaches only scan inputs, which scan_en holds deselected outside shift"
 
