@@ -46,19 +46,19 @@ ppg_top,bench_shift_from_ns,167.1
 ppg_top,bench_shift_to_ns,82084.6
 ppg_top,bench_workload_from_ns,6469.5
 ppg_top,bench_workload_to_ns,9469.5
-ppg_top,cell_area_um2,2535.81
+ppg_top,cell_area_um2,2542.11
 ppg_top,core_area_um2,26884.4
 ppg_top,die_area_um2,101498
 ppg_top,excepted_endpoints,1420
 ppg_top,exceptions,15
-ppg_top,hold_slack_ns,0.013953
+ppg_top,hold_slack_ns,0.012931
 ppg_top,max_delays_ns,1
 ppg_top,period_ns,1
-ppg_top,power_mw,161.165
-ppg_top,setup_slack_ns,0.099529
-ppg_top,synth_cells,11959
-ppg_top,timed_endpoints,22403
-ppg_top,wire_length_um,196044
+ppg_top,power_mw,160.685
+ppg_top,setup_slack_ns,0.085836
+ppg_top,synth_cells,11978
+ppg_top,timed_endpoints,22420
+ppg_top,wire_length_um,193490
 ppg_top_1100,bench_dac_samples_per_cycle,8
 ppg_top_1100,bench_lane_latency_spread_cycles,0
 ppg_top_1100,bench_read_to_dac_cycles,20
