@@ -66,16 +66,16 @@ ppg_top_1100,bench_shift_from_ns,161.8
 ppg_top_1100,bench_shift_to_ns,82079.3
 ppg_top_1100,bench_workload_from_ns,6451.8
 ppg_top_1100,bench_workload_to_ns,9175.8
-ppg_top_1100,cell_area_um2,2537.88
+ppg_top_1100,cell_area_um2,2537.59
 ppg_top_1100,core_area_um2,26884.4
 ppg_top_1100,die_area_um2,101498
-ppg_top_1100,excepted_endpoints,1420
+ppg_top_1100,excepted_endpoints,1424
 ppg_top_1100,exceptions,15
-ppg_top_1100,hold_slack_ns,0.014176
+ppg_top_1100,hold_slack_ns,0.013452
 ppg_top_1100,max_delays_ns,0.908
 ppg_top_1100,period_ns,0.908
-ppg_top_1100,power_mw,176.503
-ppg_top_1100,setup_slack_ns,0.054003
-ppg_top_1100,synth_cells,11868
-ppg_top_1100,timed_endpoints,22403
-ppg_top_1100,wire_length_um,195918
+ppg_top_1100,power_mw,177.987
+ppg_top_1100,setup_slack_ns,0.067113
+ppg_top_1100,synth_cells,11870
+ppg_top_1100,timed_endpoints,22420
+ppg_top_1100,wire_length_um,197541
