@@ -357,14 +357,15 @@ for the chip in release 1.3").
 Sign-off status
 ---------------
 
-Release 1.3 is in development. In its development build (layouts final at
-commit 2ad5b48, run record "Release 1.3: both tops") both grades' tiles
-gave SIGNOFF PASS (runs ``ppg_tile`` and ``ppg_tile_1100``, 27 checks
-each), and both tops SIGNOFF OPEN with 28 checks passed and only the
-control-logic mutants open (runs ``ppg_top`` and ``ppg_top_1100``): the
-1.1 GHz top's routing faults below are closed, and the tops of both grades
-stay unsigned on the mutants. The clean releases are still to run. What
-follows is the state of release 1.2.
+Release 1.3 is in development and carries the reset and PRBS order mends
+of the RTL. In its development build of the mended RTL (layouts from commit
+ec869e6, run record "Reset and PRBS order mends") both grades' tiles gave
+SIGNOFF PASS (runs ``ppg_tile`` and ``ppg_tile_1100``, 27 checks each),
+and both tops SIGNOFF OPEN with 28 checks passed and only the control-logic
+mutants open (runs ``ppg_top`` and ``ppg_top_1100``): the 1.1 GHz top's
+routing faults below are closed, and the tops of both grades stay unsigned
+on the mutants. The clean releases are still to run. What follows is the
+state of release 1.2.
 
 Release 1.1 (commit f085bc4) signs off the tile and not the top, as release
 1.0 (commit 3a402dd) did. Release 1.2 (commit 6e28fb3) keeps those runs for

@@ -140,3 +140,11 @@ That patience does not reach these proofs is the sign-off command's, and the
 pending rows of both tops' control draws say so (``tool:``), with the
 directed checks of the bench (runs ``enables``, ``loops`` and
 ``ring_reset`` above) as the project's own stand-in.
+
+The rows were tried again on the layouts of the mended RTL (record "Reset
+and PRBS order mends"), whose bench adds the tests ``prbs_order``,
+``start_at_reset`` and ``load_at_reset`` to its runs: the whole runs
+``ppg_top`` and ``ppg_top_1100`` of that build drew the same 20 control
+mutants and left the same seven survivors (13 of 20), with 29 of 30 of all
+mutants caught in both grades. The tiles caught 16 of 20 and 28 of 30 in
+both grades.

@@ -60,6 +60,18 @@ ppg_tile, 1.3 dev           2ad5b48 tile  GDS, SIGNOFF PASS   +26.3    0     +12
 ppg_tile_1100, 1.3 dev      2ad5b48 tile  GDS, SIGNOFF PASS   +18.5    0     +12.2    0        0     3,604
 ppg_top, 1.3 dev            2ad5b48 top   GDS, SIGNOFF OPEN   +99.5    0     +14.0    0        0     2,536
 ppg_top_1100, 1.3 dev       2ad5b48 top   GDS, SIGNOFF OPEN   +54.0    0     +14.2    0        0     2,538
+quick_ppg_tile (mends)      ec869e6 tile  GDS, slack checks   +47.8    0     +10.2    0        0     3,579
+quick_ppg_tile_1100         ec869e6 tile  GDS, slack checks   +35.0    0     +10.7    0        0     3,638
+quick_ppg_top (mends)       ec869e6 top   GDS, slack checks   +85.8    0     +12.9    0        0     2,542
+quick_ppg_top_1100          ec869e6 top   GDS, slack checks   +67.1    0     +13.5    0        0     2,538
+flat, 1.0 GHz, mends        ec869e6 both  GDS, flat timing    +40.1    0     +10.4    n/a      n/a   n/a
+flat, 1.1 GHz, mends        ec869e6 both  GDS, flat timing    +34.9    0     +11.5    n/a      n/a   n/a
+ppg_tile, mends, try 1      bae877f tile  GDS, design fails   n/a      n/a   n/a      0        n/a   3,579
+ppg_tile (mends)            f11e675 tile  GDS, SIGNOFF PASS   +47.8    0     +10.2    0        0     3,579
+ppg_tile_1100 (mends)       f11e675 tile  GDS, SIGNOFF PASS   +35.0    0     +10.7    0        0     3,638
+ppg_top, mends, try 1       f11e675 top   GDS, crossings fail +85.8    0     +12.9    0        n/a   2,542
+ppg_top (mends)             184a924 top   GDS, SIGNOFF OPEN   +85.8    0     +12.9    0        0     2,542
+ppg_top_1100 (mends)        184a924 top   GDS, SIGNOFF OPEN   +67.1    0     +13.5    0        0     2,538
 =========================== ======= ===== =================== ======== ===== ======== ======== ===== =========
 
 The rows from lead_tile1000_slack to ppg_top_1100_release are release
@@ -69,6 +81,12 @@ development build of both grades (run record "Release 1.3: both tops"):
 its first tile run failed routing on the pin keep-out's obstructions,
 which the flow then took out after routing (9 spacing faults, the DRC
 column).
+The rows from quick_ppg_tile on are the layouts of the mended RTL (run
+record "Reset and PRBS order mends"); the first whole run of its tile was
+stopped after its design check failed on the bench's 16 runs and its
+references into the tile, which the next commit moved. The first whole
+run of its top was stopped after its crossings check failed on a chain end
+that the new layout moved (commit 184a924 names them by pattern).
 Tries 1 and 2 of the grade's top were stopped at their first failed check:
 crossings (a scan register that the configuration did not list) and
 routing (16 end-of-line faults against the tile's abstract, which stand

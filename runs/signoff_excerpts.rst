@@ -542,3 +542,217 @@ Shift run ``ppg_top_1100_shift`` (power and ir)
     PASS  ir           2 of 2 items passed, 640 s
     SIGNOFF PARTIAL ppg_top_1100_shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
 
+
+Mended RTL, development build
+-----------------------------
+
+The whole runs of the layouts of the mended RTL (commit ec869e6), begun on
+commit f11e675 for the tiles and 184a924 for the tops, in the same form.
+
+Tile, 1.0 GHz, run ``ppg_tile`` (SIGNOFF PASS)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_tile (block, asap7); logs in build/signoff/ppg_tile
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   macros       the layout holds no macro
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 9 s
+    PASS  size         2 of 2 items passed, 22 s
+    PASS  structure    7 of 7 items passed, 22 s
+    PASS  design       14 of 14 items passed, 38 s
+    PASS  equiv        5 of 5 items passed, 58 s
+    PASS  lvs          7 of 7 items passed, 79 s
+    PASS  routing      6 of 6 items passed, 111 s
+    PASS  grid         7 of 7 items passed, 196 s
+    PASS  rtl          6 of 6 items passed, 393 s
+    PASS  parasitics   3 of 3 items passed, 536 s
+    PASS  electrical   19 of 19 items passed, 536 s
+    PASS  slack        45 of 45 items passed, 537 s
+    PASS  corners      14 of 14 items passed, 537 s
+    PASS  crossings    7 of 7 items passed, 1003 s
+    PASS  power        4 of 4 items passed, 1042 s
+    PASS  ir           2 of 2 items passed, 1218 s
+    PASS  bench        20 of 20 items passed, 1268 s
+    PASS  constrained  26 of 26 items passed, 1361 s
+    PASS  clocks       30 of 30 items passed, 1361 s
+    PASS  exceptions   3 of 3 items passed, 1361 s
+    PASS  sdc          34 of 34 items passed, 1361 s
+    PASS  coverage     3 of 3 items passed, 1406 s
+    PASS  drc          3 of 3 items passed, 1429 s
+    PASS  gatesim      24 of 24 items passed, 1723 s
+    PASS  mutants      2 of 2 items passed, 1732 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppg_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Tile, 1.1 GHz, run ``ppg_tile_1100`` (SIGNOFF PASS)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_tile_1100 (block, asap7); logs in build/signoff/ppg_tile_1100
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   macros       the layout holds no macro
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 8 s
+    PASS  size         2 of 2 items passed, 22 s
+    PASS  structure    7 of 7 items passed, 23 s
+    PASS  design       14 of 14 items passed, 40 s
+    PASS  grid         7 of 7 items passed, 57 s
+    PASS  lvs          7 of 7 items passed, 64 s
+    PASS  equiv        5 of 5 items passed, 104 s
+    PASS  routing      6 of 6 items passed, 912 s
+    PASS  crossings    7 of 7 items passed, 986 s
+    PASS  coverage     3 of 3 items passed, 1029 s
+    PASS  bench        20 of 20 items passed, 1114 s
+    PASS  parasitics   3 of 3 items passed, 1147 s
+    PASS  electrical   19 of 19 items passed, 1147 s
+    PASS  slack        45 of 45 items passed, 1148 s
+    PASS  corners      14 of 14 items passed, 1148 s
+    PASS  rtl          6 of 6 items passed, 1175 s
+    PASS  drc          3 of 3 items passed, 1578 s
+    PASS  gatesim      24 of 24 items passed, 1640 s
+    PASS  clocks       30 of 30 items passed, 1690 s
+    PASS  constrained  26 of 26 items passed, 1690 s
+    PASS  exceptions   3 of 3 items passed, 1690 s
+    PASS  sdc          34 of 34 items passed, 1691 s
+    PASS  power        4 of 4 items passed, 1744 s
+    PASS  mutants      2 of 2 items passed, 1747 s
+    PASS  ir           2 of 2 items passed, 1764 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppg_tile_1100: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Top, 1.0 GHz, run ``ppg_top`` (SIGNOFF OPEN)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_top (block, asap7); logs in build/signoff/ppg_top
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 15 s
+    PASS  size         2 of 2 items passed, 22 s
+    PASS  structure    7 of 7 items passed, 24 s
+    PASS  design       14 of 14 items passed, 34 s
+    PASS  equiv        6 of 6 items passed, 74 s
+    PASS  grid         7 of 7 items passed, 94 s
+    PASS  crossings    9 of 9 items passed, 122 s
+    PASS  parasitics   3 of 3 items passed, 131 s
+    PASS  electrical   19 of 19 items passed, 131 s
+    PASS  slack        54 of 54 items passed, 133 s
+    PASS  corners      14 of 14 items passed, 138 s
+    PASS  lvs          7 of 7 items passed, 185 s
+    PASS  clocks       30 of 30 items passed, 1006 s
+    PASS  exceptions   3 of 3 items passed, 1006 s
+    PASS  constrained  26 of 26 items passed, 1006 s
+    PASS  sdc          34 of 34 items passed, 1007 s
+    PASS  routing      6 of 6 items passed, 1172 s
+    PASS  rtl          6 of 6 items passed, 1467 s
+    PASS  bench        20 of 20 items passed, 1485 s
+    PASS  power        4 of 4 items passed, 1559 s
+    PASS  macros       11 of 11 items passed, 1561 s
+    PASS  coverage     3 of 3 items passed, 1583 s
+    PASS  gatesim      24 of 24 items passed, 1603 s
+    PASS  ir           2 of 2 items passed, 1633 s
+    PASS  drc          3 of 3 items passed, 2363 s
+    OPEN  mutants      1 of 2 items passed, 2447 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN ppg_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+Top, 1.1 GHz, run ``ppg_top_1100`` (SIGNOFF OPEN)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_top_1100 (block, asap7); logs in build/signoff/ppg_top_1100
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 16 s
+    PASS  size         2 of 2 items passed, 22 s
+    PASS  structure    7 of 7 items passed, 24 s
+    PASS  grid         7 of 7 items passed, 32 s
+    PASS  design       14 of 14 items passed, 39 s
+    PASS  equiv        6 of 6 items passed, 98 s
+    PASS  lvs          7 of 7 items passed, 187 s
+    PASS  crossings    9 of 9 items passed, 548 s
+    PASS  parasitics   3 of 3 items passed, 606 s
+    PASS  electrical   19 of 19 items passed, 607 s
+    PASS  slack        54 of 54 items passed, 607 s
+    PASS  corners      14 of 14 items passed, 607 s
+    PASS  coverage     3 of 3 items passed, 1054 s
+    PASS  routing      6 of 6 items passed, 1086 s
+    PASS  macros       11 of 11 items passed, 1086 s
+    PASS  bench        20 of 20 items passed, 1136 s
+    PASS  clocks       30 of 30 items passed, 1158 s
+    PASS  constrained  26 of 26 items passed, 1158 s
+    PASS  exceptions   3 of 3 items passed, 1158 s
+    PASS  sdc          34 of 34 items passed, 1158 s
+    PASS  rtl          6 of 6 items passed, 1436 s
+    PASS  gatesim      24 of 24 items passed, 1617 s
+    PASS  power        4 of 4 items passed, 1625 s
+    PASS  ir           2 of 2 items passed, 1688 s
+    PASS  drc          3 of 3 items passed, 2228 s
+    OPEN  mutants      1 of 2 items passed, 2356 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN ppg_top_1100 (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+Shift run ``ppg_tile_shift`` (power and ir)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_tile_shift (block, asap7); logs in build/signoff/ppg_tile_shift
+    PASS  power        8 of 8 items passed, 494 s
+    PASS  ir           2 of 2 items passed, 532 s
+    SIGNOFF PARTIAL ppg_tile_shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, fro
+
+Shift run ``ppg_tile_1100_shift`` (power and ir)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_tile_1100_shift (block, asap7); logs in build/signoff/ppg_tile_1100_shift
+    PASS  power        8 of 8 items passed, 808 s
+    PASS  ir           2 of 2 items passed, 850 s
+    SIGNOFF PARTIAL ppg_tile_1100_shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings
+
+Shift run ``ppg_top_shift`` (power and ir)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_top_shift (block, asap7); logs in build/signoff/ppg_top_shift
+    PASS  power        8 of 8 items passed, 266 s
+    PASS  ir           2 of 2 items passed, 382 s
+    SIGNOFF PARTIAL ppg_top_shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, froz
+
+Shift run ``ppg_top_1100_shift`` (power and ir)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff 1.6d: ppg_top_1100_shift (block, asap7); logs in build/signoff/ppg_top_1100_shift
+    PASS  power        8 of 8 items passed, 268 s
+    PASS  ir           2 of 2 items passed, 389 s
+    SIGNOFF PARTIAL ppg_top_1100_shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
