@@ -197,7 +197,7 @@ Timing views
 ------------
 
 Each level's Liberty model is written for SS, TT and FF, one corner a
-session, from the routed layout and sign-off's own parasitics, which are also
+run, from the routed layout and sign-off's own parasitics, which are also
 the hand-off SPEF. The 5% OCV derates of the sign-off constraints are loaded
 while it is written, and its two kinds of arc take them differently:
 
