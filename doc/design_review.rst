@@ -32,10 +32,16 @@ R3  A ``scan_en`` change at 5.0 ns gives chains  high     ``scan_en`` changes on
 R4  Gated sources never see the synchronous      high     Gate enables forced on in reset;             four-state simulation (``make check-     closed
     reset and stay X; a sinusoid switched off at          displacement masks each disabled source;     xprop``); bench run ``window``: SJ off
     its peak leaves a 5 UI offset                         PRBS loads its seed                          near its peak gives zero displacement
-R5  A reset of one domain alone replays or loses high     Edge registers follow the toggle in reset;   bench runs ``core_reset`` and            closed
-    the last ring write                                   core accesses refused in reset; every core   ``ring_reset``: each reset alone in mid-
-                                                          copy reloaded after                          traffic and an access in the first cycle
-                                                                                                       after
+R5  A reset of one domain alone replays or loses high     The core's edge register holds a request     bench runs ``core_reset`` (test          closed
+    the last ring write                                   through ``rst_n`` alone and performs it      ``start_at_reset``), ``requests`` (test
+                                                          after; in a reset it follows the toggle only ``load_at_reset``) and ``ring_reset``:
+                                                          while both resets are asserted. A core       each reset alone in mid-traffic, an
+                                                          access within three ``ring_clk`` cycles      access in the first cycle after, and a
+                                                          after ``rst_n`` (four where the synchronizer start and loads across the fall of
+                                                          resolves late) is answered done and          ``rst_n``
+                                                          performed after the reset. Core copies are
+                                                          kept through ``rst_n`` alone; every node
+                                                          reloads them after either reset
 R6  The top's ``scan_out`` ends on a lockup      medium   Each top chain ends on one more top register shift-mode sign-off timing of the routed closed: slack passes
     latch and misses a 5 ns budget                        by the pin                                   top                                      in shift at SS, TT and
                                                                                                                                                 FF (so_top_timing)

@@ -219,11 +219,7 @@ A ring access to a tile whose core is in reset  A core register access is refuse
                                                 ``ring_clk`` cycles after ``rst_n`` reaches the
                                                 node (four where its synchronizer resolves late)
                                                 is still answered done and takes effect after
-                                                the reset. In the bench test ``load_at_reset``
-                                                loads were answered done with ``rst_n`` falling
-                                                at the top's port up to 32.4 ns before byte 5
-                                                reached the top's node, and refused from 33.4 ns.
-                                                R registers are still read.
+                                                the reset. R registers are still read.
 ``sym_valid`` and ``sym_sync`` in one cycle     A group holding the pattern's first symbol; the
                                                 trigger marker follows it.
 A slip in the cycle of a start                  The start wins; the slip is not counted.
