@@ -148,3 +148,9 @@ and PRBS order mends"), whose bench adds the tests ``prbs_order``,
 mutants and left the same seven survivors (13 of 20), with 29 of 30 of all
 mutants caught in both grades. The tiles caught 16 of 20 and 28 of 30 in
 both grades.
+
+The 1.0 GHz top's mutant check was run once more alone (``signoff run
+signoff/ppg_top.toml --only mutants``, run ``retry_top_mutants``, 808 s) at
+commit 6f20eaa, whose RTL and bench are those of that build, with the same
+sign-off command (1.6d): the same 20 control mutants, 13 of 20 caught, and
+the same seven survivors, 90 to 109, with 15 left in the all draw.
